@@ -104,7 +104,7 @@ Cycles  Total   Step of the tail
 16      3,064   Packet load, 16 region beats after ``det_done``
 ======  ======  ==============================================================
 
-The last histogram flush and the distance pass end at most 160 cycles after
+The last histogram flush and the distance pass end at most 161 cycles after
 ``px_eof`` and do not add to the tail. A ``px_sof`` beat 3,064 cycles after the
 ``px_eof`` beat is accepted and one a cycle earlier is dropped, so the 4,096
 cycles leave 1,032 cycles of margin. Real 8K60 and 4K240 timing has far more
@@ -398,8 +398,8 @@ reset uses pair 0. The other pair holds the previous accepted frame.
 
 After the frame's last flush, and only when ``ref_valid`` is 1, the unit reads
 both pairs in full, one address of all four macros a cycle (128 cycles), and
-forms the distance of each region and its total. ``hist_done`` follows 135
-cycles after the last flush, at most 160 cycles after ``px_eof``.
+forms the distance of each region and its total. ``hist_done`` follows 136
+cycles after the last flush, at most 161 cycles after ``px_eof``.
 
 ::
 

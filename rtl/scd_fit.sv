@@ -727,8 +727,8 @@ module scd_fit (
   // ==========================================================================
   // At frame end each gain and offset sum is overwritten in its low 16 bits by
   // the region result, which the first block of the next frame clears. One read
-  // port serves the block update, the region pass and the result unit. They
-  // never overlap, because the result unit reads only while the engine is idle.
+  // port serves the region pass and the result unit. They never overlap,
+  // because the result unit reads only while the engine is idle.
   logic signed [23:0] gain_sum_q       [16];
   logic signed [23:0] offset_sum_q     [16];
   logic signed [23:0] offset_all_q     [16];
@@ -743,7 +743,7 @@ module scd_fit (
   logic        [7:0]  picked_nonflat_count;
   logic        [7:0]  picked_fade_count;
 
-  assign region_pick          = pass_q ? pass_region_q : (valid3_q ? region_s3_q : reg_idx);
+  assign region_pick          = pass_q ? pass_region_q : reg_idx;
   assign picked_gain_sum      = gain_sum_q[region_pick];
   assign picked_offset_sum    = offset_sum_q[region_pick];
   assign picked_offset_all    = offset_all_q[region_pick];
@@ -752,7 +752,20 @@ module scd_fit (
 
   assign reg_data = {picked_fade_count, picked_nonflat_count, picked_offset_sum[15:0], picked_gain_sum[15:0]};
 
-  // Block update
+  // Block update. Its own read multiplexers, selected by the registered
+  // region, keep the result unit's index off the accumulate paths.
+  logic signed [23:0] update_gain_sum;
+  logic signed [23:0] update_offset_sum;
+  logic signed [23:0] update_offset_all;
+  logic        [7:0]  update_nonflat_count;
+  logic        [7:0]  update_fade_count;
+
+  assign update_gain_sum      = gain_sum_q[region_s3_q];
+  assign update_offset_sum    = offset_sum_q[region_s3_q];
+  assign update_offset_all    = offset_all_q[region_s3_q];
+  assign update_nonflat_count = nonflat_count_q[region_s3_q];
+  assign update_fade_count    = fade_count_q[region_s3_q];
+
   logic signed [23:0] gain_sum_next;
   logic signed [23:0] offset_sum_next;
   logic signed [23:0] offset_all_next;
@@ -763,11 +776,11 @@ module scd_fit (
 
   assign gain_term          = flat_s3_q ? 24'sd0 : 24'(g_s3_q);
   assign offset_term        = 24'($signed(o_q));
-  assign gain_sum_next      = (first_s3_q ? 24'sd0 : picked_gain_sum) + gain_term;
-  assign offset_sum_next    = (first_s3_q ? 24'sd0 : picked_offset_sum) + (flat_s3_q ? 24'sd0 : offset_term);
-  assign offset_all_next    = (first_s3_q ? 24'sd0 : picked_offset_all) + offset_term;
-  assign nonflat_count_next = (first_s3_q ? 8'd0 : picked_nonflat_count) + 8'(nonflat);
-  assign fade_count_next    = (first_s3_q ? 8'd0 : picked_fade_count) + 8'(fade);
+  assign gain_sum_next      = (first_s3_q ? 24'sd0 : update_gain_sum) + gain_term;
+  assign offset_sum_next    = (first_s3_q ? 24'sd0 : update_offset_sum) + (flat_s3_q ? 24'sd0 : offset_term);
+  assign offset_all_next    = (first_s3_q ? 24'sd0 : update_offset_all) + offset_term;
+  assign nonflat_count_next = (first_s3_q ? 8'd0 : update_nonflat_count) + 8'(nonflat);
+  assign fade_count_next    = (first_s3_q ? 8'd0 : update_fade_count) + 8'(fade);
 
   logic        [4:0]  pass_step_q;
   logic               pass_take;

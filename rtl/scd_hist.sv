@@ -325,8 +325,8 @@ module scd_hist #(
   // ==========================================================================
   logic        dist_active_q;
   logic [7:0]  dist_addr_q;
-  logic        dist_valid_q [1:6];
-  logic        dist_last_q  [1:6];
+  logic        dist_valid_q [1:7];
+  logic        dist_last_q  [1:7];
   logic [26:0] diff_q       [4];
   logic [26:0] sum_low_q;
   logic [26:0] sum_high_q;
@@ -352,12 +352,12 @@ module scd_hist #(
 
   always_ff @(posedge clk) begin
     if (clear_all) begin
-      for (int stage = 1; stage <= 6; stage++) begin
+      for (int stage = 1; stage <= 7; stage++) begin
         dist_valid_q[stage] <= 1'b0;
       end
     end else begin
       dist_valid_q[1] <= dist_active_q;
-      for (int stage = 2; stage <= 6; stage++) begin
+      for (int stage = 2; stage <= 7; stage++) begin
         dist_valid_q[stage] <= dist_valid_q[stage-1];
       end
     end
@@ -365,15 +365,15 @@ module scd_hist #(
 
   always_ff @(posedge clk) begin
     dist_last_q[1] <= (dist_addr_q == ADDR_LAST);
-    for (int stage = 2; stage <= 6; stage++) begin
+    for (int stage = 2; stage <= 7; stage++) begin
       dist_last_q[stage] <= dist_last_q[stage-1];
     end
   end
 
   // The distance is symmetric, so the two pairs are compared without regard
-  // to which one holds the frame. Both differences are formed and the
-  // comparison picks one. Only the low 27 bits are kept, because the frame
-  // total fits in 27 bits.
+  // to which one holds the frame. Both differences are formed and registered
+  // with the comparison, which picks one in the next cycle. Only the low 27
+  // bits are kept, because the frame total fits in 27 bits.
   logic [31:0] bin_first  [4];
   logic [31:0] bin_second [4];
 
@@ -387,16 +387,15 @@ module scd_hist #(
   assign bin_second[3] = ram3_rdata[63:32];
 
   for (genvar k = 0; k < 4; k++) begin : g_diff
-    logic        less;
-    logic [26:0] forward;
-    logic [26:0] backward;
-
-    assign less     = (bin_first[k] < bin_second[k]);
-    assign forward  = bin_first[k][26:0] - bin_second[k][26:0];
-    assign backward = bin_second[k][26:0] - bin_first[k][26:0];
+    logic        less_q;
+    logic [26:0] forward_q;
+    logic [26:0] backward_q;
 
     always_ff @(posedge clk) begin
-      diff_q[k] <= less ? backward : forward;
+      less_q     <= (bin_first[k] < bin_second[k]);
+      forward_q  <= bin_first[k][26:0] - bin_second[k][26:0];
+      backward_q <= bin_second[k][26:0] - bin_first[k][26:0];
+      diff_q[k]  <= less_q ? backward_q : forward_q;
     end
   end
 
@@ -409,7 +408,7 @@ module scd_hist #(
   always_ff @(posedge clk) begin
     if (rst_q | frame_start) begin
       hist_hd <= 27'd0;
-    end else if (dist_valid_q[6]) begin
+    end else if (dist_valid_q[7]) begin
       hist_hd <= hist_hd + sum_q;
     end
   end
@@ -419,7 +418,7 @@ module scd_hist #(
       hist_done <= 1'b0;
     end else begin
       hist_done <= (flush_done & flush_last_q & ~ctx_ref_valid)
-                 | (dist_valid_q[6] & dist_last_q[6]);
+                 | (dist_valid_q[7] & dist_last_q[7]);
     end
   end
 
