@@ -79,3 +79,23 @@ early: $(SCD_BUILD)/5_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(SCD_BUILD)/5_place.odb -j $(THREADS)
 
 include flow/checks.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every result from the committed files, the sign-off command with every
+# check, and the project's own checks on the final layout. All of them run,
+# and the target fails at the end where one failed.
+FINAL_DB := $(SCD_BUILD)/6_final.odb
+
+signoff: gds views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/scd || status=1; \
+	$(MAKE) check-scan SCAN_DB=$(FINAL_DB) SCAN_DIR=build/check_scan_final || status=1; \
+	$(MAKE) check-xprop || status=1; \
+	$(MAKE) cell-report CELL_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) floorplan-check CHECK_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) eco-trial || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: some checks failed, see above"; fi; \
+	exit $$status

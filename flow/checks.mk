@@ -1,10 +1,10 @@
 # ============================================================================
-# checks.mk: 4K run, four-state reset check and scan shift
+# checks.mk: the project's own checks
 # ============================================================================
 # Included at the end of the Makefile, after flow/flow.mk. Each check fails
 # when its tool or its input is missing.
 
-.PHONY: check-4k check-xprop check-scan
+.PHONY: check-4k check-xprop check-scan cell-report eco-trial
 
 VERILATOR   ?= verilator
 IVERILOG    ?= iverilog
@@ -91,3 +91,30 @@ check-scan: $(SCAN_DIR)/scd_scan.v $(SCAN_DIR)/cells.v $(SRAM_MODELS) tests/scan
 	status=$$?; \
 	tail -n 20 $(SCAN_DIR)/scan.log; \
 	test $$status -eq 0 && grep -qx "SCAN PASS" $(SCAN_DIR)/scan.log
+
+# ----------------------------------------------------------------------------
+# Vt mix and utilization
+# ----------------------------------------------------------------------------
+CELL_DB ?= $(SCD_BUILD)/6_final.odb
+
+cell-report: $(CELL_DB)
+	@mkdir -p $(SCD_BUILD)/reports
+	$(OPENROAD) -python -no_init -exit scripts/cell_report.py $(CELL_DB) > $(SCD_BUILD)/reports/cells.txt 2>&1; \
+	status=$$?; \
+	sed -n '/^database/,$$p' $(SCD_BUILD)/reports/cells.txt; \
+	test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# ECO margin trial
+# ----------------------------------------------------------------------------
+# The routed database timed at SS with the kit update's wire capacitance and
+# xp33 twins, against the frozen setup target.
+TRIAL_DIR := $(SCD_BUILD)/reports/eco_trial
+
+eco-trial: $(SCD_BUILD)/6_final.odb $(SCD_BUILD)/dont_use.txt
+	@mkdir -p $(TRIAL_DIR)
+	TRIAL_DB=$(SCD_BUILD)/6_final.odb TRIAL_OUT=$(TRIAL_DIR) TRIAL_TWINS=$(SCD_BUILD)/reports/xp33_cells.txt THREADS=$(THREADS) \
+	    $(OPENROAD) -no_init -exit scripts/eco_margin_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1; \
+	status=$$?; \
+	sed -n '/^ECO margin trial/,$$p' $(TRIAL_DIR)/trial.log; \
+	test $$status -eq 0

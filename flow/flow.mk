@@ -71,10 +71,11 @@ $(SCD_BUILD)/dont_use.txt: flow/xp33_cells.py $(CELL_LEFS) FORCE
 # ----------------------------------------------------------------------------
 # ORFS through synthesis only. Its platform file overwrites DONT_USE_CELLS,
 # so the list goes on make's command line.
-ORFS_SYNTH = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(THREADS) \
+ORFS_SYNTH = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
                  DONT_USE_CELLS="$$(tr '\n' ' ' < $(SCD_BUILD)/dont_use.txt)"
 
-# The command itself is an input too
+# The command itself is an input too. The thread count is left out of it,
+# because synthesis gives the same netlist at any count.
 $(SCD_BUILD)/synth.cmd: FORCE
 	@mkdir -p $(@D)
 	$(file >$@.new,$(ORFS_SYNTH))
@@ -84,8 +85,8 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) design.json flow/config.mk $(SDC_
 
 $(SCD_BUILD)/1_synth.v: $(SCD_BUILD)/synth.sha1
 	@mkdir -p $(SCD_BUILD)/logs $(SCD_BUILD)/reports
-	$(ORFS_SYNTH) clean_synth > $(SCD_BUILD)/logs/1_synth.log 2>&1
-	$(ORFS_SYNTH) synth >> $(SCD_BUILD)/logs/1_synth.log 2>&1 || (tail -30 $(SCD_BUILD)/logs/1_synth.log; exit 1)
+	$(ORFS_SYNTH) NUM_CORES=$(THREADS) clean_synth > $(SCD_BUILD)/logs/1_synth.log 2>&1
+	$(ORFS_SYNTH) NUM_CORES=$(THREADS) synth >> $(SCD_BUILD)/logs/1_synth.log 2>&1 || (tail -30 $(SCD_BUILD)/logs/1_synth.log; exit 1)
 	cp $(ORFS_REPORTS)/synth_stat.txt $(SCD_BUILD)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 

@@ -64,9 +64,12 @@ set macro_strap         {width 0.12  spacing 0.072 pitch 2.16 offset 1.08}
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
+# Setup is repaired towards the frozen target that the ECO margin trial set
+# (worst loss 53.5 ps plus 25 ps). A 10 ps hold margin through the tree and
+# global route left 2.1 ps at FF on extracted wires, so it is doubled.
 set place_density    0.62
-set setup_margin     25
-set hold_margin      10
+set setup_margin     80
+set hold_margin      20
 set slew_margin      20
 set cap_margin       20
 
@@ -127,3 +130,12 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 set core_chains      15
 set register_chains  1
 set scan_exempt      {u_bridge/u_sync_* u_rst_core/* u_rst_reg/*}
+
+# ----------------------------------------------------------------------------
+# ECO margin
+# ----------------------------------------------------------------------------
+# The kit update raises wire capacitance on M1 to M7 by 12% and bars the xp33
+# masters. The frozen setup target (ps at SS) is the worst endpoint loss of
+# the trial on the routed database (53.5 ps, run 06) plus 25 ps.
+set eco_cap_scale       1.12
+set frozen_setup_target 79
