@@ -90,6 +90,7 @@ FINAL_DB := $(SCD_BUILD)/6_final.odb
 
 signoff: gds views
 	@status=0; \
+	$(MAKE) bump-check || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/scd || status=1; \
 	$(MAKE) check-scan SCAN_DB=$(FINAL_DB) SCAN_DIR=build/check_scan_final || status=1; \
 	$(MAKE) check-xprop || status=1; \

@@ -4,7 +4,7 @@
 # Included at the end of the Makefile, after flow/flow.mk. Each check fails
 # when its tool or its input is missing.
 
-.PHONY: check-4k check-xprop check-scan cell-report eco-trial
+.PHONY: check-4k check-xprop check-scan cell-report eco-trial bump-check
 
 VERILATOR   ?= verilator
 IVERILOG    ?= iverilog
@@ -118,3 +118,13 @@ eco-trial: $(SCD_BUILD)/6_final.odb $(SCD_BUILD)/dont_use.txt
 	status=$$?; \
 	sed -n '/^ECO margin trial/,$$p' $(TRIAL_DIR)/trial.log; \
 	test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+# signoff/scd.toml holds the feed points under the bumps. They follow the die
+# and the M9 straps, and are written again by scripts/bump_sources.py when
+# either changes.
+bump-check: $(SCD_BUILD)/6_final.odb
+	$(OPENROAD) -python -no_init -exit scripts/bump_sources.py $(SCD_BUILD)/6_final.odb $(CONFIG) 2>&1 | tail -n 1; \
+	test $${PIPESTATUS[0]} -eq 0

@@ -2,14 +2,17 @@
 # bump_sources.py: supply feed points under the assumed bump array
 # ============================================================================
 # Run from the project's root:
-#   openroad -python -no_init -exit scripts/bump_sources.py [build/scd/6_final.odb]
-# Prints the [power] sources of signoff/scd.toml.
+#   openroad -python -no_init -exit scripts/bump_sources.py [DATABASE [CONFIG]]
+# Prints the [power] sources of signoff/scd.toml. Given CONFIG, it exits with
+# status 1 where the sources in that file differ from the printed ones.
 #
 # Each rail has bumps at 50 um pitch in both directions, VSS offset from VDD
 # by half a pitch along the long edge, in three rows centred on the die. A
 # bump is taken as a 16 um pad, and every M9 strap of its rail under the pad
 # gets a feed point each 2 um along the pad's height.
+import re
 import sys
+from pathlib import Path
 
 import odb
 
@@ -52,7 +55,7 @@ bumps = {
 }
 
 # Feed points
-print(f"# {columns * ROWS} bumps a rail, {BUMP_PITCH:g} um pitch, {PAD:g} um pads, feed points on {LAYER}")
+lines = [f"# {columns * ROWS} bumps a rail, {BUMP_PITCH:g} um pitch, {PAD:g} um pads, feed points on {LAYER}"]
 for rail in ("VDD", "VSS"):
     points = []
     for bump_x, bump_y in bumps[rail]:
@@ -65,7 +68,19 @@ for rail in ("VDD", "VSS"):
                 y = bump_y - PAD / 2 + index * STEP
                 if low <= y <= high:
                     points.append(f'["{LAYER}", {x:.3f}, {y:.3f}]')
-    print(f"sources.{rail} = [")
+    lines.append(f"sources.{rail} = [")
     for start in range(0, len(points), 4):
-        print("    " + ", ".join(points[start:start + 4]) + ",")
-    print("]")
+        lines.append("    " + ", ".join(points[start:start + 4]) + ",")
+    lines.append("]")
+print("\n".join(lines))
+
+# Comparison with the configuration
+if len(sys.argv) > 2:
+    text = Path(sys.argv[2]).read_text()
+    found = re.search(r"^sources\.VDD = \[.*?^\]\n^sources\.VSS = \[.*?^\]$", text, re.S | re.M)
+    if not found:
+        sys.exit(f"bump_sources: no sources in {sys.argv[2]}")
+    if found[0] != "\n".join(lines[1:]):
+        print(f"BUMP SOURCES FAIL: {sys.argv[2]} holds other feed points than this database gives")
+        sys.exit(1)
+    print(f"BUMP SOURCES PASS: {sys.argv[2]} holds the feed points of this database")

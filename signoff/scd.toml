@@ -25,79 +25,114 @@ sdc  = ["constraints/scd_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Bumps at 50 um pitch for each rail, VSS half a pitch east of VDD, in three
 # rows. Each bump is a 16 um pad, fed at 2 um steps along the M9 straps of its
-# rail under the pad. Written by scripts/bump_sources.py from the database.
+# rail under the pad. Written by scripts/bump_sources.py from the database,
+# which make signoff checks them against.
 [power]
 sources.VDD = [
-    ["M9", 9.360, 18.680], ["M9", 9.360, 20.680], ["M9", 9.360, 22.680], ["M9", 9.360, 24.680],
-    ["M9", 9.360, 26.680], ["M9", 9.360, 28.680], ["M9", 9.360, 30.680], ["M9", 9.360, 32.680],
-    ["M9", 9.360, 34.680], ["M9", 9.360, 68.680], ["M9", 9.360, 70.680], ["M9", 9.360, 72.680],
-    ["M9", 9.360, 74.680], ["M9", 9.360, 76.680], ["M9", 9.360, 78.680], ["M9", 9.360, 80.680],
-    ["M9", 9.360, 82.680], ["M9", 9.360, 84.680], ["M9", 9.360, 118.680], ["M9", 9.360, 120.680],
-    ["M9", 9.360, 122.680], ["M9", 9.360, 124.680], ["M9", 9.360, 126.680], ["M9", 9.360, 128.680],
-    ["M9", 9.360, 130.680], ["M9", 9.360, 132.680], ["M9", 9.360, 134.680], ["M9", 59.360, 18.680],
-    ["M9", 59.360, 20.680], ["M9", 59.360, 22.680], ["M9", 59.360, 24.680], ["M9", 59.360, 26.680],
-    ["M9", 59.360, 28.680], ["M9", 59.360, 30.680], ["M9", 59.360, 32.680], ["M9", 59.360, 34.680],
-    ["M9", 59.360, 68.680], ["M9", 59.360, 70.680], ["M9", 59.360, 72.680], ["M9", 59.360, 74.680],
-    ["M9", 59.360, 76.680], ["M9", 59.360, 78.680], ["M9", 59.360, 80.680], ["M9", 59.360, 82.680],
-    ["M9", 59.360, 84.680], ["M9", 59.360, 118.680], ["M9", 59.360, 120.680], ["M9", 59.360, 122.680],
-    ["M9", 59.360, 124.680], ["M9", 59.360, 126.680], ["M9", 59.360, 128.680], ["M9", 59.360, 130.680],
-    ["M9", 59.360, 132.680], ["M9", 59.360, 134.680], ["M9", 109.360, 18.680], ["M9", 109.360, 20.680],
-    ["M9", 109.360, 22.680], ["M9", 109.360, 24.680], ["M9", 109.360, 26.680], ["M9", 109.360, 28.680],
-    ["M9", 109.360, 30.680], ["M9", 109.360, 32.680], ["M9", 109.360, 34.680], ["M9", 109.360, 68.680],
-    ["M9", 109.360, 70.680], ["M9", 109.360, 72.680], ["M9", 109.360, 74.680], ["M9", 109.360, 76.680],
-    ["M9", 109.360, 78.680], ["M9", 109.360, 80.680], ["M9", 109.360, 82.680], ["M9", 109.360, 84.680],
-    ["M9", 109.360, 118.680], ["M9", 109.360, 120.680], ["M9", 109.360, 122.680], ["M9", 109.360, 124.680],
-    ["M9", 109.360, 126.680], ["M9", 109.360, 128.680], ["M9", 109.360, 130.680], ["M9", 109.360, 132.680],
-    ["M9", 109.360, 134.680], ["M9", 159.360, 18.680], ["M9", 159.360, 20.680], ["M9", 159.360, 22.680],
-    ["M9", 159.360, 24.680], ["M9", 159.360, 26.680], ["M9", 159.360, 28.680], ["M9", 159.360, 30.680],
-    ["M9", 159.360, 32.680], ["M9", 159.360, 34.680], ["M9", 159.360, 68.680], ["M9", 159.360, 70.680],
-    ["M9", 159.360, 72.680], ["M9", 159.360, 74.680], ["M9", 159.360, 76.680], ["M9", 159.360, 78.680],
-    ["M9", 159.360, 80.680], ["M9", 159.360, 82.680], ["M9", 159.360, 84.680], ["M9", 159.360, 118.680],
-    ["M9", 159.360, 120.680], ["M9", 159.360, 122.680], ["M9", 159.360, 124.680], ["M9", 159.360, 126.680],
-    ["M9", 159.360, 128.680], ["M9", 159.360, 130.680], ["M9", 159.360, 132.680], ["M9", 159.360, 134.680],
-    ["M9", 209.360, 18.680], ["M9", 209.360, 20.680], ["M9", 209.360, 22.680], ["M9", 209.360, 24.680],
-    ["M9", 209.360, 26.680], ["M9", 209.360, 28.680], ["M9", 209.360, 30.680], ["M9", 209.360, 32.680],
-    ["M9", 209.360, 34.680], ["M9", 209.360, 68.680], ["M9", 209.360, 70.680], ["M9", 209.360, 72.680],
-    ["M9", 209.360, 74.680], ["M9", 209.360, 76.680], ["M9", 209.360, 78.680], ["M9", 209.360, 80.680],
-    ["M9", 209.360, 82.680], ["M9", 209.360, 84.680], ["M9", 209.360, 118.680], ["M9", 209.360, 120.680],
-    ["M9", 209.360, 122.680], ["M9", 209.360, 124.680], ["M9", 209.360, 126.680], ["M9", 209.360, 128.680],
-    ["M9", 209.360, 130.680], ["M9", 209.360, 132.680], ["M9", 209.360, 134.680],
+    ["M9", 9.360, 19.760], ["M9", 9.360, 21.760], ["M9", 9.360, 23.760], ["M9", 9.360, 25.760],
+    ["M9", 9.360, 27.760], ["M9", 9.360, 29.760], ["M9", 9.360, 31.760], ["M9", 9.360, 33.760],
+    ["M9", 9.360, 35.760], ["M9", 9.360, 69.760], ["M9", 9.360, 71.760], ["M9", 9.360, 73.760],
+    ["M9", 9.360, 75.760], ["M9", 9.360, 77.760], ["M9", 9.360, 79.760], ["M9", 9.360, 81.760],
+    ["M9", 9.360, 83.760], ["M9", 9.360, 85.760], ["M9", 9.360, 119.760], ["M9", 9.360, 121.760],
+    ["M9", 9.360, 123.760], ["M9", 9.360, 125.760], ["M9", 9.360, 127.760], ["M9", 9.360, 129.760],
+    ["M9", 9.360, 131.760], ["M9", 9.360, 133.760], ["M9", 9.360, 135.760], ["M9", 59.360, 19.760],
+    ["M9", 59.360, 21.760], ["M9", 59.360, 23.760], ["M9", 59.360, 25.760], ["M9", 59.360, 27.760],
+    ["M9", 59.360, 29.760], ["M9", 59.360, 31.760], ["M9", 59.360, 33.760], ["M9", 59.360, 35.760],
+    ["M9", 59.360, 69.760], ["M9", 59.360, 71.760], ["M9", 59.360, 73.760], ["M9", 59.360, 75.760],
+    ["M9", 59.360, 77.760], ["M9", 59.360, 79.760], ["M9", 59.360, 81.760], ["M9", 59.360, 83.760],
+    ["M9", 59.360, 85.760], ["M9", 59.360, 119.760], ["M9", 59.360, 121.760], ["M9", 59.360, 123.760],
+    ["M9", 59.360, 125.760], ["M9", 59.360, 127.760], ["M9", 59.360, 129.760], ["M9", 59.360, 131.760],
+    ["M9", 59.360, 133.760], ["M9", 59.360, 135.760], ["M9", 109.360, 19.760], ["M9", 109.360, 21.760],
+    ["M9", 109.360, 23.760], ["M9", 109.360, 25.760], ["M9", 109.360, 27.760], ["M9", 109.360, 29.760],
+    ["M9", 109.360, 31.760], ["M9", 109.360, 33.760], ["M9", 109.360, 35.760], ["M9", 109.360, 69.760],
+    ["M9", 109.360, 71.760], ["M9", 109.360, 73.760], ["M9", 109.360, 75.760], ["M9", 109.360, 77.760],
+    ["M9", 109.360, 79.760], ["M9", 109.360, 81.760], ["M9", 109.360, 83.760], ["M9", 109.360, 85.760],
+    ["M9", 109.360, 119.760], ["M9", 109.360, 121.760], ["M9", 109.360, 123.760], ["M9", 109.360, 125.760],
+    ["M9", 109.360, 127.760], ["M9", 109.360, 129.760], ["M9", 109.360, 131.760], ["M9", 109.360, 133.760],
+    ["M9", 109.360, 135.760], ["M9", 159.360, 19.760], ["M9", 159.360, 21.760], ["M9", 159.360, 23.760],
+    ["M9", 159.360, 25.760], ["M9", 159.360, 27.760], ["M9", 159.360, 29.760], ["M9", 159.360, 31.760],
+    ["M9", 159.360, 33.760], ["M9", 159.360, 35.760], ["M9", 159.360, 69.760], ["M9", 159.360, 71.760],
+    ["M9", 159.360, 73.760], ["M9", 159.360, 75.760], ["M9", 159.360, 77.760], ["M9", 159.360, 79.760],
+    ["M9", 159.360, 81.760], ["M9", 159.360, 83.760], ["M9", 159.360, 85.760], ["M9", 159.360, 119.760],
+    ["M9", 159.360, 121.760], ["M9", 159.360, 123.760], ["M9", 159.360, 125.760], ["M9", 159.360, 127.760],
+    ["M9", 159.360, 129.760], ["M9", 159.360, 131.760], ["M9", 159.360, 133.760], ["M9", 159.360, 135.760],
+    ["M9", 209.360, 19.760], ["M9", 209.360, 21.760], ["M9", 209.360, 23.760], ["M9", 209.360, 25.760],
+    ["M9", 209.360, 27.760], ["M9", 209.360, 29.760], ["M9", 209.360, 31.760], ["M9", 209.360, 33.760],
+    ["M9", 209.360, 35.760], ["M9", 209.360, 69.760], ["M9", 209.360, 71.760], ["M9", 209.360, 73.760],
+    ["M9", 209.360, 75.760], ["M9", 209.360, 77.760], ["M9", 209.360, 79.760], ["M9", 209.360, 81.760],
+    ["M9", 209.360, 83.760], ["M9", 209.360, 85.760], ["M9", 209.360, 119.760], ["M9", 209.360, 121.760],
+    ["M9", 209.360, 123.760], ["M9", 209.360, 125.760], ["M9", 209.360, 127.760], ["M9", 209.360, 129.760],
+    ["M9", 209.360, 131.760], ["M9", 209.360, 133.760], ["M9", 209.360, 135.760],
 ]
 sources.VSS = [
-    ["M9", 31.160, 18.680], ["M9", 31.160, 20.680], ["M9", 31.160, 22.680], ["M9", 31.160, 24.680],
-    ["M9", 31.160, 26.680], ["M9", 31.160, 28.680], ["M9", 31.160, 30.680], ["M9", 31.160, 32.680],
-    ["M9", 31.160, 34.680], ["M9", 31.160, 68.680], ["M9", 31.160, 70.680], ["M9", 31.160, 72.680],
-    ["M9", 31.160, 74.680], ["M9", 31.160, 76.680], ["M9", 31.160, 78.680], ["M9", 31.160, 80.680],
-    ["M9", 31.160, 82.680], ["M9", 31.160, 84.680], ["M9", 31.160, 118.680], ["M9", 31.160, 120.680],
-    ["M9", 31.160, 122.680], ["M9", 31.160, 124.680], ["M9", 31.160, 126.680], ["M9", 31.160, 128.680],
-    ["M9", 31.160, 130.680], ["M9", 31.160, 132.680], ["M9", 31.160, 134.680], ["M9", 81.160, 18.680],
-    ["M9", 81.160, 20.680], ["M9", 81.160, 22.680], ["M9", 81.160, 24.680], ["M9", 81.160, 26.680],
-    ["M9", 81.160, 28.680], ["M9", 81.160, 30.680], ["M9", 81.160, 32.680], ["M9", 81.160, 34.680],
-    ["M9", 81.160, 68.680], ["M9", 81.160, 70.680], ["M9", 81.160, 72.680], ["M9", 81.160, 74.680],
-    ["M9", 81.160, 76.680], ["M9", 81.160, 78.680], ["M9", 81.160, 80.680], ["M9", 81.160, 82.680],
-    ["M9", 81.160, 84.680], ["M9", 81.160, 118.680], ["M9", 81.160, 120.680], ["M9", 81.160, 122.680],
-    ["M9", 81.160, 124.680], ["M9", 81.160, 126.680], ["M9", 81.160, 128.680], ["M9", 81.160, 130.680],
-    ["M9", 81.160, 132.680], ["M9", 81.160, 134.680], ["M9", 131.160, 18.680], ["M9", 131.160, 20.680],
-    ["M9", 131.160, 22.680], ["M9", 131.160, 24.680], ["M9", 131.160, 26.680], ["M9", 131.160, 28.680],
-    ["M9", 131.160, 30.680], ["M9", 131.160, 32.680], ["M9", 131.160, 34.680], ["M9", 131.160, 68.680],
-    ["M9", 131.160, 70.680], ["M9", 131.160, 72.680], ["M9", 131.160, 74.680], ["M9", 131.160, 76.680],
-    ["M9", 131.160, 78.680], ["M9", 131.160, 80.680], ["M9", 131.160, 82.680], ["M9", 131.160, 84.680],
-    ["M9", 131.160, 118.680], ["M9", 131.160, 120.680], ["M9", 131.160, 122.680], ["M9", 131.160, 124.680],
-    ["M9", 131.160, 126.680], ["M9", 131.160, 128.680], ["M9", 131.160, 130.680], ["M9", 131.160, 132.680],
-    ["M9", 131.160, 134.680], ["M9", 181.160, 18.680], ["M9", 181.160, 20.680], ["M9", 181.160, 22.680],
-    ["M9", 181.160, 24.680], ["M9", 181.160, 26.680], ["M9", 181.160, 28.680], ["M9", 181.160, 30.680],
-    ["M9", 181.160, 32.680], ["M9", 181.160, 34.680], ["M9", 181.160, 68.680], ["M9", 181.160, 70.680],
-    ["M9", 181.160, 72.680], ["M9", 181.160, 74.680], ["M9", 181.160, 76.680], ["M9", 181.160, 78.680],
-    ["M9", 181.160, 80.680], ["M9", 181.160, 82.680], ["M9", 181.160, 84.680], ["M9", 181.160, 118.680],
-    ["M9", 181.160, 120.680], ["M9", 181.160, 122.680], ["M9", 181.160, 124.680], ["M9", 181.160, 126.680],
-    ["M9", 181.160, 128.680], ["M9", 181.160, 130.680], ["M9", 181.160, 132.680], ["M9", 181.160, 134.680],
-    ["M9", 231.160, 18.680], ["M9", 231.160, 20.680], ["M9", 231.160, 22.680], ["M9", 231.160, 24.680],
-    ["M9", 231.160, 26.680], ["M9", 231.160, 28.680], ["M9", 231.160, 30.680], ["M9", 231.160, 32.680],
-    ["M9", 231.160, 34.680], ["M9", 231.160, 68.680], ["M9", 231.160, 70.680], ["M9", 231.160, 72.680],
-    ["M9", 231.160, 74.680], ["M9", 231.160, 76.680], ["M9", 231.160, 78.680], ["M9", 231.160, 80.680],
-    ["M9", 231.160, 82.680], ["M9", 231.160, 84.680], ["M9", 231.160, 118.680], ["M9", 231.160, 120.680],
-    ["M9", 231.160, 122.680], ["M9", 231.160, 124.680], ["M9", 231.160, 126.680], ["M9", 231.160, 128.680],
-    ["M9", 231.160, 130.680], ["M9", 231.160, 132.680], ["M9", 231.160, 134.680],
+    ["M9", 43.660, 19.760], ["M9", 43.660, 21.760], ["M9", 43.660, 23.760], ["M9", 43.660, 25.760],
+    ["M9", 43.660, 27.760], ["M9", 43.660, 29.760], ["M9", 43.660, 31.760], ["M9", 43.660, 33.760],
+    ["M9", 43.660, 35.760], ["M9", 31.160, 19.760], ["M9", 31.160, 21.760], ["M9", 31.160, 23.760],
+    ["M9", 31.160, 25.760], ["M9", 31.160, 27.760], ["M9", 31.160, 29.760], ["M9", 31.160, 31.760],
+    ["M9", 31.160, 33.760], ["M9", 31.160, 35.760], ["M9", 43.660, 69.760], ["M9", 43.660, 71.760],
+    ["M9", 43.660, 73.760], ["M9", 43.660, 75.760], ["M9", 43.660, 77.760], ["M9", 43.660, 79.760],
+    ["M9", 43.660, 81.760], ["M9", 43.660, 83.760], ["M9", 43.660, 85.760], ["M9", 31.160, 69.760],
+    ["M9", 31.160, 71.760], ["M9", 31.160, 73.760], ["M9", 31.160, 75.760], ["M9", 31.160, 77.760],
+    ["M9", 31.160, 79.760], ["M9", 31.160, 81.760], ["M9", 31.160, 83.760], ["M9", 31.160, 85.760],
+    ["M9", 43.660, 119.760], ["M9", 43.660, 121.760], ["M9", 43.660, 123.760], ["M9", 43.660, 125.760],
+    ["M9", 43.660, 127.760], ["M9", 43.660, 129.760], ["M9", 43.660, 131.760], ["M9", 43.660, 133.760],
+    ["M9", 43.660, 135.760], ["M9", 31.160, 119.760], ["M9", 31.160, 121.760], ["M9", 31.160, 123.760],
+    ["M9", 31.160, 125.760], ["M9", 31.160, 127.760], ["M9", 31.160, 129.760], ["M9", 31.160, 131.760],
+    ["M9", 31.160, 133.760], ["M9", 31.160, 135.760], ["M9", 93.660, 19.760], ["M9", 93.660, 21.760],
+    ["M9", 93.660, 23.760], ["M9", 93.660, 25.760], ["M9", 93.660, 27.760], ["M9", 93.660, 29.760],
+    ["M9", 93.660, 31.760], ["M9", 93.660, 33.760], ["M9", 93.660, 35.760], ["M9", 81.160, 19.760],
+    ["M9", 81.160, 21.760], ["M9", 81.160, 23.760], ["M9", 81.160, 25.760], ["M9", 81.160, 27.760],
+    ["M9", 81.160, 29.760], ["M9", 81.160, 31.760], ["M9", 81.160, 33.760], ["M9", 81.160, 35.760],
+    ["M9", 93.660, 69.760], ["M9", 93.660, 71.760], ["M9", 93.660, 73.760], ["M9", 93.660, 75.760],
+    ["M9", 93.660, 77.760], ["M9", 93.660, 79.760], ["M9", 93.660, 81.760], ["M9", 93.660, 83.760],
+    ["M9", 93.660, 85.760], ["M9", 81.160, 69.760], ["M9", 81.160, 71.760], ["M9", 81.160, 73.760],
+    ["M9", 81.160, 75.760], ["M9", 81.160, 77.760], ["M9", 81.160, 79.760], ["M9", 81.160, 81.760],
+    ["M9", 81.160, 83.760], ["M9", 81.160, 85.760], ["M9", 93.660, 119.760], ["M9", 93.660, 121.760],
+    ["M9", 93.660, 123.760], ["M9", 93.660, 125.760], ["M9", 93.660, 127.760], ["M9", 93.660, 129.760],
+    ["M9", 93.660, 131.760], ["M9", 93.660, 133.760], ["M9", 93.660, 135.760], ["M9", 81.160, 119.760],
+    ["M9", 81.160, 121.760], ["M9", 81.160, 123.760], ["M9", 81.160, 125.760], ["M9", 81.160, 127.760],
+    ["M9", 81.160, 129.760], ["M9", 81.160, 131.760], ["M9", 81.160, 133.760], ["M9", 81.160, 135.760],
+    ["M9", 143.660, 19.760], ["M9", 143.660, 21.760], ["M9", 143.660, 23.760], ["M9", 143.660, 25.760],
+    ["M9", 143.660, 27.760], ["M9", 143.660, 29.760], ["M9", 143.660, 31.760], ["M9", 143.660, 33.760],
+    ["M9", 143.660, 35.760], ["M9", 131.160, 19.760], ["M9", 131.160, 21.760], ["M9", 131.160, 23.760],
+    ["M9", 131.160, 25.760], ["M9", 131.160, 27.760], ["M9", 131.160, 29.760], ["M9", 131.160, 31.760],
+    ["M9", 131.160, 33.760], ["M9", 131.160, 35.760], ["M9", 143.660, 69.760], ["M9", 143.660, 71.760],
+    ["M9", 143.660, 73.760], ["M9", 143.660, 75.760], ["M9", 143.660, 77.760], ["M9", 143.660, 79.760],
+    ["M9", 143.660, 81.760], ["M9", 143.660, 83.760], ["M9", 143.660, 85.760], ["M9", 131.160, 69.760],
+    ["M9", 131.160, 71.760], ["M9", 131.160, 73.760], ["M9", 131.160, 75.760], ["M9", 131.160, 77.760],
+    ["M9", 131.160, 79.760], ["M9", 131.160, 81.760], ["M9", 131.160, 83.760], ["M9", 131.160, 85.760],
+    ["M9", 143.660, 119.760], ["M9", 143.660, 121.760], ["M9", 143.660, 123.760], ["M9", 143.660, 125.760],
+    ["M9", 143.660, 127.760], ["M9", 143.660, 129.760], ["M9", 143.660, 131.760], ["M9", 143.660, 133.760],
+    ["M9", 143.660, 135.760], ["M9", 131.160, 119.760], ["M9", 131.160, 121.760], ["M9", 131.160, 123.760],
+    ["M9", 131.160, 125.760], ["M9", 131.160, 127.760], ["M9", 131.160, 129.760], ["M9", 131.160, 131.760],
+    ["M9", 131.160, 133.760], ["M9", 131.160, 135.760], ["M9", 193.660, 19.760], ["M9", 193.660, 21.760],
+    ["M9", 193.660, 23.760], ["M9", 193.660, 25.760], ["M9", 193.660, 27.760], ["M9", 193.660, 29.760],
+    ["M9", 193.660, 31.760], ["M9", 193.660, 33.760], ["M9", 193.660, 35.760], ["M9", 181.160, 19.760],
+    ["M9", 181.160, 21.760], ["M9", 181.160, 23.760], ["M9", 181.160, 25.760], ["M9", 181.160, 27.760],
+    ["M9", 181.160, 29.760], ["M9", 181.160, 31.760], ["M9", 181.160, 33.760], ["M9", 181.160, 35.760],
+    ["M9", 193.660, 69.760], ["M9", 193.660, 71.760], ["M9", 193.660, 73.760], ["M9", 193.660, 75.760],
+    ["M9", 193.660, 77.760], ["M9", 193.660, 79.760], ["M9", 193.660, 81.760], ["M9", 193.660, 83.760],
+    ["M9", 193.660, 85.760], ["M9", 181.160, 69.760], ["M9", 181.160, 71.760], ["M9", 181.160, 73.760],
+    ["M9", 181.160, 75.760], ["M9", 181.160, 77.760], ["M9", 181.160, 79.760], ["M9", 181.160, 81.760],
+    ["M9", 181.160, 83.760], ["M9", 181.160, 85.760], ["M9", 193.660, 119.760], ["M9", 193.660, 121.760],
+    ["M9", 193.660, 123.760], ["M9", 193.660, 125.760], ["M9", 193.660, 127.760], ["M9", 193.660, 129.760],
+    ["M9", 193.660, 131.760], ["M9", 193.660, 133.760], ["M9", 193.660, 135.760], ["M9", 181.160, 119.760],
+    ["M9", 181.160, 121.760], ["M9", 181.160, 123.760], ["M9", 181.160, 125.760], ["M9", 181.160, 127.760],
+    ["M9", 181.160, 129.760], ["M9", 181.160, 131.760], ["M9", 181.160, 133.760], ["M9", 181.160, 135.760],
+    ["M9", 243.660, 19.760], ["M9", 243.660, 21.760], ["M9", 243.660, 23.760], ["M9", 243.660, 25.760],
+    ["M9", 243.660, 27.760], ["M9", 243.660, 29.760], ["M9", 243.660, 31.760], ["M9", 243.660, 33.760],
+    ["M9", 243.660, 35.760], ["M9", 231.160, 19.760], ["M9", 231.160, 21.760], ["M9", 231.160, 23.760],
+    ["M9", 231.160, 25.760], ["M9", 231.160, 27.760], ["M9", 231.160, 29.760], ["M9", 231.160, 31.760],
+    ["M9", 231.160, 33.760], ["M9", 231.160, 35.760], ["M9", 243.660, 69.760], ["M9", 243.660, 71.760],
+    ["M9", 243.660, 73.760], ["M9", 243.660, 75.760], ["M9", 243.660, 77.760], ["M9", 243.660, 79.760],
+    ["M9", 243.660, 81.760], ["M9", 243.660, 83.760], ["M9", 243.660, 85.760], ["M9", 231.160, 69.760],
+    ["M9", 231.160, 71.760], ["M9", 231.160, 73.760], ["M9", 231.160, 75.760], ["M9", 231.160, 77.760],
+    ["M9", 231.160, 79.760], ["M9", 231.160, 81.760], ["M9", 231.160, 83.760], ["M9", 231.160, 85.760],
+    ["M9", 243.660, 119.760], ["M9", 243.660, 121.760], ["M9", 243.660, 123.760], ["M9", 243.660, 125.760],
+    ["M9", 243.660, 127.760], ["M9", 243.660, 129.760], ["M9", 243.660, 131.760], ["M9", 243.660, 133.760],
+    ["M9", 243.660, 135.760], ["M9", 231.160, 119.760], ["M9", 231.160, 121.760], ["M9", 231.160, 123.760],
+    ["M9", 231.160, 125.760], ["M9", 231.160, 127.760], ["M9", 231.160, 129.760], ["M9", 231.160, 131.760],
+    ["M9", 231.160, 133.760], ["M9", 231.160, 135.760],
 ]
 
 # ----------------------------------------------------------------------------
