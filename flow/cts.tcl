@@ -260,8 +260,11 @@ puts $report [format "  %-34s %10.1f ps" "hold WNS at FF" [sta::worst_slack -min
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# Hold buffers may not take a path below the setup margin. Without it, hold
+# repair put a 121 ps delay cell on the worst setup path and took setup
+# from +80 to +25 ps.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,8 @@
 # ============================================================================
 # place.tcl: electrical repair, legal placement and timing repair
 # ============================================================================
-# Setup is repaired at SS and hold at FF, with ideal clocks.
+# Setup is repaired at SS and hold at FF, with ideal clocks. Hold repair here
+# only reserves room for the buffers that the SRAM inputs need.
 source flow/load.tcl
 
 read_stage 5_2_stitch.odb
@@ -23,7 +24,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $place_hold_margin -setup_margin $setup_margin
 
 detailed_placement
 check_placement -verbose

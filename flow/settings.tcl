@@ -69,10 +69,13 @@ set macro_strap         {width 0.12  spacing 0.072 pitch 2.16 offset 1.08}
 # ----------------------------------------------------------------------------
 # Setup is repaired towards the frozen target that the ECO margin trial set
 # (worst loss 53.5 ps plus 25 ps). A 10 ps hold margin through the tree and
-# global route left 2.1 ps at FF on extracted wires, so it is doubled.
-set place_density    0.62
-set setup_margin     80
-set hold_margin      20
+# global route left 2.1 ps at FF on extracted wires, so it is doubled there.
+# With ideal clocks at placement a 20 ps margin took 6,455 hold buffers
+# against 1,237 at 10 ps, and the tree then needed 846 more.
+set place_density     0.62
+set setup_margin      80
+set hold_margin       20
+set place_hold_margin 10
 set slew_margin      20
 set cap_margin       20
 
