@@ -846,8 +846,12 @@ each other).
 Clock tree
 ==========
 
-The ``clk`` tree starts at the south-middle pin and uses LVT buffers on M5 to M7
-with a double width and spacing rule. The SRAM clock pins are hung on the
+The ``clk`` tree starts at the south-middle pin and uses LVT buffers on M4 to M7,
+with wires estimated on M5 and a non-default rule of double spacing at the
+default width on M5 to M7. A double width was tried first. Its wires broke the
+M5 and M6 rule that every shape be a rectangle where it meets a via or a
+default wire, and the router still held 1,719 such markers on M5 after eleven
+passes, so the width was left at the default. The SRAM clock pins are hung on the
 register tree after clock tree synthesis, next to the wrapper flops that talk to
 them. The specification's limits are 350 ps insertion delay and 80 ps skew at
 SS.

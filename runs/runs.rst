@@ -4,7 +4,9 @@ Runs
 
 Each run that decided something has a record in this folder. Figures are at SS
 for setup and FF for hold, from the flow's own timing with ideal clocks unless
-the stage says otherwise. Overflow and DRC apply from global routing on.
+the stage says otherwise. From run 06 on, slack comes from the sign-off command
+on extracted parasitics and DRC is the router's count. Overflow and DRC apply
+from global routing on.
 
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
 Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Overflow    DRC        Cells       Area (um2, cells)
@@ -14,4 +16,5 @@ Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Ove
 03    placement, 32 bins        b59d0ce     +24.9      0          +10.4      n/a         n/a        63,366      8,533
 04    placement, 1.6:1 die      8a229ea     +22.8      0          +10.9      n/a         n/a        63,258      8,512
 05    global route              8a229ea     +22.6      0          +10.1      0           n/a        n/a         n/a
+06    sign-off, routed          7af10be     +35.3      0          +2.1       0           0          66,846      8,869
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
