@@ -22,7 +22,7 @@ SDC_FILES    := constraints/scd_func.sdc constraints/scd_shift.sdc constraints/s
 STAGE_TCL    := flow/load.tcl flow/settings.tcl
 CELL_LEFS    := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: synth floorplan pdn scan place cts route final gds views clock-report floorplan-check FORCE
+.PHONY: synth floorplan pdn scan place cts route route-fix final gds views clock-report floorplan-check FORCE
 
 synth:     $(SCD_BUILD)/1_synth.v
 floorplan: $(SCD_BUILD)/2_floorplan.odb
@@ -31,6 +31,7 @@ scan:      $(SCD_BUILD)/4_scan.odb
 place:     $(SCD_BUILD)/5_place.odb
 cts:       $(SCD_BUILD)/6_cts.odb
 route:     $(SCD_BUILD)/7_route.odb
+route-fix: $(SCD_BUILD)/7_fix.odb
 final:     $(SCD_BUILD)/6_final.odb
 gds:       $(SCD_BUILD)/6_final.gds
 
@@ -145,9 +146,19 @@ $(SCD_BUILD)/7_route.odb: $(SCD_BUILD)/route.sha1
 	$(call run_stage,flow/route.tcl,7_route)
 
 # ----------------------------------------------------------------------------
+# Last router markers
+# ----------------------------------------------------------------------------
+# Cells at the markers that detailed routing left are moved apart and their
+# nets routed again. Without markers the database passes through.
+$(eval $(call content_stamp,route_fix,$(SCD_BUILD)/7_route.odb flow/route_fix.tcl $(STAGE_TCL) $(SDC_FILES)))
+
+$(SCD_BUILD)/7_fix.odb: $(SCD_BUILD)/route_fix.sha1
+	$(call run_stage,flow/route_fix.tcl,7_fix)
+
+# ----------------------------------------------------------------------------
 # Fill and final database
 # ----------------------------------------------------------------------------
-$(eval $(call content_stamp,final,$(SCD_BUILD)/7_route.odb flow/finish.tcl $(STAGE_TCL)))
+$(eval $(call content_stamp,final,$(SCD_BUILD)/7_fix.odb flow/finish.tcl $(STAGE_TCL)))
 
 $(SCD_BUILD)/6_final.odb: $(SCD_BUILD)/final.sha1
 	$(call run_stage,flow/finish.tcl,6_final)
