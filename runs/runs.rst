@@ -18,4 +18,5 @@ Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Ove
 05    global route              8a229ea     +22.6      0          +10.1      0           n/a        n/a         n/a
 06    sign-off, routed          7af10be     +35.3      0          +2.1       0           0          66,846      8,869
 07    make signoff              39e4d35     +76.2      0          +8.8       0           1          75,147      9,701
+08    make signoff, route fix   2b4aadc     +76.2      0          +8.8       0           0          75,147      9,701
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
