@@ -28,6 +28,7 @@ the run and commit that produced it. Run 08 is commit `2b4aadc`.
 | Core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup WNS +76.2 ps (func), +248.9 ps (shift), extracted | run 08, `2b4aadc` |
 | Hold at FF, 8 ps uncertainty | 0 ps | +8.8 ps, extracted | run 08, `2b4aadc` |
 | Frozen setup target for the kit update | 79 ps at SS | 76.2 ps, **missed by 2.8 ps**; +62.4 ps after the trial update | run 08, `2b4aadc` |
+| Frozen hold margin for the kit update | 10 ps at FF | 8.8 ps, **missed by 1.2 ps** | run 08, `2b4aadc` |
 | Throughput | 4 pixels a cycle | 4.00 (bench `workload`) | run 08, `2b4aadc` |
 | Standard cells | 50,000 planned, 100,000 ceiling | 75,147 placed | run 08, `2b4aadc` |
 | Outline | 1.6:1, long side west to east | die 248.832 x 155.520 um, core 244.512 x 151.200 um | run 08, `2b4aadc` |
@@ -52,7 +53,8 @@ reset, the 4K frames against the model, the floorplan and scan check, the clock
 report and the Vt report).
 
 Open, each in [signoff/pending](signoff/pending) with its figure: the register
-check against the RTL, the figure record, and the frozen setup target. The late
+check against the RTL, the figure record, and the frozen setup target and hold
+margin. The late
 kit update (ECO) has not been run. The design is flat, so flat timing across a
 hierarchy does not apply.
 
@@ -72,7 +74,8 @@ hierarchy does not apply.
   ([doc/interface.rst](doc/interface.rst)); an estimator that breaks it loses
   that frame's match errors, which are then counted as missing.
 - Hold at FF is +8.8 ps, under the 10 ps that the specification keeps for the
-  kit update. Routing took 10 ps of the 20 ps left by repair.
+  kit update. Routing took 10 ps of the 20 ps left by repair, and no own script
+  checks the margin yet.
 - The SRAM timing views are typical only, so paths through the macros, their
   power and the IR drop near them are estimates.
 - Any edit of `flow/settings.tcl` reruns every stage from the floorplan,
