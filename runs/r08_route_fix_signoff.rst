@@ -32,7 +32,8 @@ Sign-off
 The command's verdict was ``SIGNOFF OPEN scd (not signed off): 26 passed; open:
 rtl, record``. Routing, DRC and LVS now pass, and the register check against the
 RTL failed as in run 07 (2,162 of 9,916 registers not proved). The record of
-figures is written by a separate run with ``--record``. Hold at FF passes at
+figures was then written by a second whole run with ``--record`` on the same
+layout, which gave the same figures. Hold at FF passes at
 +8.8 ps, but under the 10 ps that the specification keeps for the kit update,
 because routing took 10 ps of the 20 ps left by repair. That miss is listed in
 signoff/pending too.

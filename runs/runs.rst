@@ -6,7 +6,10 @@ Each run that decided something has a record in this folder. Figures are at SS
 for setup and FF for hold, from the flow's own timing with ideal clocks unless
 the stage says otherwise. From run 06 on, slack comes from the sign-off command
 on extracted parasitics and DRC is the router's count. Overflow and DRC apply
-from global routing on.
+from global routing on. ``signoff.csv`` holds the sign-off figures of the run 08
+layout, written by ``signoff run signoff/scd.toml --record`` on it; that run
+passed 26 checks and failed only the register check against the RTL and the
+pending row of the record it was writing.
 
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
 Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Overflow    DRC        Cells       Area (um2, cells)
