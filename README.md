@@ -53,11 +53,10 @@ reset, the 4K frames against the model, the floorplan and scan check, the clock
 report and the Vt report).
 
 Open, each in [signoff/pending](signoff/pending) with its figure: the register
-check against the RTL, and the frozen setup target and hold margin.
-[runs/signoff.csv](runs/signoff.csv) holds the figures of run 08, written by
-`signoff run --record` on its layout. The late
-kit update (ECO) has not been run. The design is flat, so flat timing across a
-hierarchy does not apply.
+check against the RTL, and the frozen setup target and hold margin. The late
+kit update (ECO) has not been run. [runs/signoff.csv](runs/signoff.csv) holds
+the figures of run 08, written by `signoff run --record` on its layout. The
+design is flat, so flat timing across a hierarchy does not apply.
 
 ## Known weaknesses
 
