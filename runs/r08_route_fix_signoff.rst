@@ -69,7 +69,10 @@ floorplan and scan             pass: 51.82% utilization at floorplan
 ECO margin trial               fail: WNS 76.2 ps under the frozen target of 79 ps
 =============================  ======================================================
 
-Each new check was seen to fail once on a bad input: the Vt report with its
+The scan shift was seen to fail on a broken chain of this final netlist: with
+the scan input of ``u_hist/bank_count[452]`` moved to a net of another chain,
+chain 2 read 60 of 128 bits wrong and the bench printed ``SCAN FAIL``. Each new
+check was seen to fail once on a bad input too: the Vt report with its
 SLVT limit set to 10% (``--slvt-limit 10``, on the run 06 layout), the feed-point
 check on the run 06 database, whose outline and straps differ, and the ECO
 margin trial on the run 06 layout (35.3 ps against 79 ps).
