@@ -112,4 +112,16 @@ of 244.512 x 151.200 um, 1.6:1 with the long side west to east. The floorplan
 check measured 51.82% utilization on it (7,618 um2 of cells and 11,539 um2 of
 macros).
 
+Synthesis record
+================
+
+The synthesis record (``mem.json``) shows why the register check against the
+RTL pairs so few registers in the fit engine, the histogram unit and the result
+unit. Yosys inferred 40 register arrays as memories and mapped them back to
+flops, among them the four region-sum arrays of ``u_fit`` with two read ports
+each (16 words of 24 or 8 bits), ``u_res.region``, ``u_hist.lanes_q`` and
+``u_hist.onehot_q``. The read-address registers folded into those read ports
+come out as the five unnamed ``u_fit`` flops. Writing those arrays as packed
+vectors, which Yosys keeps as registers, has not been tried.
+
 Not run here: the late kit update (ECO) itself.

@@ -61,9 +61,10 @@ design is flat, so flat timing across a hierarchy does not apply.
 ## Known weaknesses
 
 - The register check against the RTL fails while the final netlist is
-  equivalent to the synthesized one and passes the bench. Synthesis leaves five
+  equivalent to the synthesized one and passes the bench. Synthesis infers 40
+  register arrays as memories and maps them back to flops, leaving five
   fit-engine flops without names, and the check finds no partner for 2,019
-  registers; the cause is not found yet.
+  registers. Packed arrays, which Yosys keeps as registers, have not been tried.
 - Four mutants survive the bench and cannot be caught at the ports: an odd-bin
   swap in the histogram flush (the distance is symmetric in the swap), an
   inverted sign flop in the fit engine's region pass that is read on an even
