@@ -111,7 +111,7 @@ Python 3 with NumPy.
 | `make check-scan` | Shift a pattern through all 16 scan chains (`SCAN_DB` selects the database) |
 
 Builds go to `build/`. Set `THREADS` to pin the thread count of every tool run
-(default 4). `make signoff` takes about two hours on 8 threads.
+(default 4). `make signoff` takes about two and a half hours on 8 threads.
 
 ## Layout
 
