@@ -5,7 +5,7 @@
 # starts from the signed-off frozen database, whose netlist and placement
 # digest flow/frozen_start.txt records.
 
-.PHONY: kit-update kit-update-test eco-start eco-start-record eco-build eco-views eco-check eco views-commit eco-views-commit
+.PHONY: kit-update kit-update-test eco-start eco-start-record eco-build eco-views eco-check eco views-commit eco-views-commit release-views
 
 KIT_DIR     := build/kit_update
 KIT_FILES   := $(KIT_DIR)/dont_use.txt $(KIT_DIR)/banned.txt $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/setRC.tcl
@@ -128,3 +128,10 @@ views-commit: $(call VIEW_FILES,$(VIEWS_DIR))
 eco-views-commit: $(call VIEW_FILES,$(ECO_VIEWS))
 	@mkdir -p views/eco
 	@for file in $(COMMITTED_VIEWS); do cp $(ECO_VIEWS)/$$file views/eco/$$file; done
+
+# Size and digest of the rebuilt views that are not committed (netlist, SPEF
+# and GDS) of both designs, for the release note.
+release-views: $(call VIEW_FILES,$(VIEWS_DIR)) $(SCD_BUILD)/6_final.gds $(call VIEW_FILES,$(ECO_VIEWS)) $(SCD_BUILD)/eco_final.gds
+	@{ $(PYTHON) scripts/release_views.py frozen $(VIEWS_DIR) $(SCD_BUILD)/6_final.gds && echo && \
+	   $(PYTHON) scripts/release_views.py eco $(ECO_VIEWS) $(SCD_BUILD)/eco_final.gds; } > doc/release_views.rst.new
+	@mv doc/release_views.rst.new doc/release_views.rst

@@ -203,9 +203,12 @@ MACRO_LEFS   := $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeram_256x128,$
 STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
 CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SCD_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/flow.mk
+# Written again on every run and replaced only where its content changed, so
+# that a fresh checkout does not stream the GDS again.
+$(SCD_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt FORCE
 	@mkdir -p $(@D)
-	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)#' $< > $@
+	@sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)#' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call stream_gds,NAME) streams $(SCD_BUILD)/NAME.def to NAME.gds
 define stream_gds
@@ -240,20 +243,27 @@ VIEW_FILES    = $(foreach file,scd.v scd.lef scd_func.sdc scd_shift.sdc $(foreac
 SDC_DATE := ^\# [A-Z][a-z][a-z] [A-Z][a-z][a-z] [ 0-9][0-9] [0-9:]* [0-9]*$$
 
 # $(call hand_off_views,DATABASE,FOLDER,RULES,EXTRA_INPUTS)
+# The views follow the content of their inputs through a stamp, not the dates
+# of the committed files.
 define hand_off_views
-$(2)/scd_%.lib $(2)/scd_%.spef: $(1) flow/views.tcl $(STAGE_TCL) $(SDC_FILES) $(4)
+$(SCD_BUILD)/$(notdir $(2)).sha1: $(1) flow/views.tcl $(STAGE_TCL) $(SDC_FILES) $(4) FORCE
+	@mkdir -p $$(@D)
+	@sha1sum $(1) flow/views.tcl $(STAGE_TCL) $(SDC_FILES) $(4) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(2)/scd_%.lib $(2)/scd_%.spef: $(SCD_BUILD)/$(notdir $(2)).sha1
 	@mkdir -p $(SCD_BUILD)/logs $(2)
 	VIEW_CORNER=$$* VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_RCX=$(3) THREADS=$$(THREADS) \
 	    $$(OPENROAD) -no_init -exit flow/views.tcl > $(2)/views_$$*.log 2>&1 \
 	    || (tail -30 $(2)/views_$$*.log; exit 1)
 
-$(2)/scd.v $(2)/scd.lef $(2)/scd_func.sdc &: $(1) $(2)/scd_SS.spef $(2)/scd_FF.spef flow/views.tcl $(STAGE_TCL) $(SDC_FILES)
+$(2)/scd.v $(2)/scd.lef $(2)/scd_func.sdc &: $(SCD_BUILD)/$(notdir $(2)).sha1 $(2)/scd_SS.spef $(2)/scd_FF.spef
 	VIEW_CORNER=netlist VIEW_DB=$(1) VIEW_DIR=$(2) THREADS=$$(THREADS) \
 	    $$(OPENROAD) -no_init -exit flow/views.tcl > $(2)/views_netlist.log 2>&1 \
 	    || (tail -30 $(2)/views_netlist.log; exit 1)
 	sed -i '/$$(SDC_DATE)/d' $(2)/scd_func.sdc
 
-$(2)/scd_shift.sdc: $(1) $(2)/scd_SS.spef $(2)/scd_FF.spef flow/views.tcl $(STAGE_TCL) $(SDC_FILES)
+$(2)/scd_shift.sdc: $(SCD_BUILD)/$(notdir $(2)).sha1 $(2)/scd_SS.spef $(2)/scd_FF.spef
 	VIEW_CORNER=shift VIEW_DB=$(1) VIEW_DIR=$(2) THREADS=$$(THREADS) \
 	    $$(OPENROAD) -no_init -exit flow/views.tcl > $(2)/views_shift.log 2>&1 \
 	    || (tail -30 $(2)/views_shift.log; exit 1)
