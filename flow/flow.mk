@@ -93,10 +93,11 @@ ORFS_SYNTH = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
                  DONT_USE_CELLS="$$(tr '\n' ' ' < $(SCD_BUILD)/dont_use.txt)"
 
 # The command itself is an input too. The thread count is left out of it,
-# because synthesis gives the same netlist at any count.
+# because synthesis gives the same netlist at any count, and so is the
+# checkout's own path, so that a checkout elsewhere does not synthesise again.
 $(SCD_BUILD)/synth.cmd: FORCE
 	@mkdir -p $(@D)
-	$(file >$@.new,$(ORFS_SYNTH))
+	$(file >$@.new,$(subst $(abspath .)/,,$(ORFS_SYNTH)))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) design.json flow/config.mk $(SDC_FILES) $(SCD_BUILD)/dont_use.txt $(SCD_BUILD)/synth.cmd $(SCD_BUILD)/synth.tcl))
