@@ -113,6 +113,8 @@ eco: eco-build
 	$(MAKE) cell-report CELL_DB=$(ECO_DB) CELL_OUT=$(SCD_BUILD)/reports/eco_cells.txt || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(ECO_DB) CLOCK_VIEWS=$(ECO_VIEWS) CLOCK_OUT=$(SCD_BUILD)/reports/eco_clock || status=1; \
 	$(MAKE) check-scan SCAN_DB=$(ECO_DB) SCAN_DIR=build/check_scan_eco || status=1; \
+	$(MAKE) power-report POWER_DB=$(ECO_DB) POWER_VIEWS=$(ECO_VIEWS) POWER_ACTIVITY=build/signoff/scd_eco/activity/activity.tcl \
+	    POWER_OUT=$(SCD_BUILD)/reports/eco_power || status=1; \
 	if [ $$status -ne 0 ]; then echo "make eco: some checks failed, see above"; fi; \
 	exit $$status
 
