@@ -57,5 +57,5 @@ built     = "build/scd/eco_views/scd_*.sdc"
 name    = "banned_cell"
 build   = "openroad -python -no_init -exit tests/faults/plant_banned_cell.py build/scd/eco_final.odb"
 command = "openroad -python -no_init -exit scripts/eco_check.py build/scd/6_final.odb build/scd/eco_final.odb"
-says    = "banned xp33 cells left"
+says    = "ECO CHECK FAIL: 1 banned xp33 cells left"
 needs   = ["build/scd/eco_final.odb", "build/scd/6_final.odb"]
