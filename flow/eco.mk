@@ -53,7 +53,9 @@ eco-start-record: $(FROZEN_DB)
 # ----------------------------------------------------------------------------
 $(eval $(call content_stamp,eco_swap,$(FROZEN_DB) flow/eco_swap.tcl $(ECO_TCL) $(KIT_FILES) $(SCD_BUILD)/dont_use.txt))
 
-$(SCD_BUILD)/eco_1_swap.odb: $(SCD_BUILD)/eco_swap.sha1 $(SCD_BUILD)/eco_start.ok
+# The start check runs first, but its date does not make the swap run again:
+# the swap follows the frozen database's content through its stamp.
+$(SCD_BUILD)/eco_1_swap.odb: $(SCD_BUILD)/eco_swap.sha1 | $(SCD_BUILD)/eco_start.ok
 	$(call run_stage,flow/eco_swap.tcl,eco_1_swap)
 
 $(eval $(call content_stamp,eco_repair,$(SCD_BUILD)/eco_1_swap.odb flow/eco_repair.tcl $(ECO_TCL) $(KIT_FILES) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
