@@ -134,8 +134,16 @@ eco-views-commit: $(call VIEW_FILES,$(ECO_VIEWS))
 	@for file in $(COMMITTED_VIEWS); do cp $(ECO_VIEWS)/$$file views/eco/$$file; done
 
 # Size and digest of the rebuilt views that are not committed (netlist, SPEF
-# and GDS) of both designs, for the release note.
+# and GDS) of both designs, for the release note. Each table names the
+# command that wrote it, which can also run on its own in another checkout.
 release-views: $(call VIEW_FILES,$(VIEWS_DIR)) $(SCD_BUILD)/6_final.gds $(call VIEW_FILES,$(ECO_VIEWS)) $(SCD_BUILD)/eco_final.gds
-	@{ $(PYTHON) scripts/release_views.py frozen $(VIEWS_DIR) $(SCD_BUILD)/6_final.gds && echo && \
-	   $(PYTHON) scripts/release_views.py eco $(ECO_VIEWS) $(SCD_BUILD)/eco_final.gds; } > doc/release_views.rst.new
+	@{ printf '%s\n' "==========================================================" \
+	      "Release 1.0: rebuilt views, sizes and digests" \
+	      "==========================================================" "" \
+	      "Generated: each table by the command in the comment above it, in the" \
+	      "checkout of that design's release run, after the run." "" \
+	      "ECO design (handed off)" "=======================" "" && \
+	   $(PYTHON) scripts/release_views.py eco $(ECO_VIEWS) $(SCD_BUILD)/eco_final.gds && \
+	   printf '%s\n' "" "Frozen design" "=============" "" && \
+	   $(PYTHON) scripts/release_views.py frozen $(VIEWS_DIR) $(SCD_BUILD)/6_final.gds; } > doc/release_views.rst.new
 	@mv doc/release_views.rst.new doc/release_views.rst
