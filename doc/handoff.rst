@@ -119,15 +119,20 @@ mean arrival agreed at SS. The mean is taken over the register clock pins. The
 ``reg_clk`` tree follows the same rules without an arrival target.
 
 The agreed targets and the figures measured by the clock report on the
-extracted final layout (run 09) are given in the following table.
+extracted final layouts are given in the following table: the ECO that is
+handed off (run 11, with the kit update's extraction rules) and the frozen
+design (run 09).
 
 ==============  ==================  ==================  ==================
 Corner          Mean arrival (ps)   Latest sink (ps)    Skew (ps)
 ==============  ==================  ==================  ==================
 Target, SS      310 +/- 10          at most 350         at most 80
-SS              305.3               341.0               75.6
-TT              228.8               253.6               55.3
-FF              185.1               203.7               43.7
+SS, ECO         310.5               345.3               74.7
+TT, ECO         232.5               256.6               54.7
+FF, ECO         187.9               205.9               43.2
+SS, frozen      305.3               341.0               75.6
+TT, frozen      228.8               253.6               55.3
+FF, frozen      185.1               203.7               43.7
 ==============  ==================  ==================  ==================
 
 Port budgets
@@ -210,15 +215,15 @@ VDD    12.5 to 212.5, 50 apart     27.76, 77.76, 127.76   15     135
 VSS    37.5 to 237.5, 50 apart     27.76, 77.76, 127.76   15     270
 =====  ==========================  =====================  =====  ============
 
-The limit and the measured drop of each rail (run 09) are given in the
-following table.
+The limit and the measured drop of each rail are given in the following
+table, for the ECO (run 11) and the frozen design (run 09).
 
-=====  ==========================  ==============
-Rail   Limit (% of the supply)     Measured (%)
-=====  ==========================  ==============
-VDD    2.5                         1.64 (11.5 mV)
-VSS    2.5                         1.59 (11.1 mV)
-=====  ==========================  ==============
+=====  ==========================  ================  ================
+Rail   Limit (% of the supply)     ECO (%)           Frozen (%)
+=====  ==========================  ================  ================
+VDD    2.5                         1.64 (11.5 mV)    1.64 (11.5 mV)
+VSS    2.5                         1.59 (11.2 mV)    1.59 (11.1 mV)
+=====  ==========================  ================  ================
 
 Scan
 ====
@@ -297,34 +302,38 @@ The ECO starts from the signed-off frozen database and changes it as follows.
 
 1. Every ``xp33`` cell is swapped in place for its twin of the same size and
    pins (``xp5`` or ``xp67`` of INV, NAND2, AOI21, AOI22, OAI21 or OAI22).
-2. Timing is repaired under the updated cell list and extraction by sizing and
-   added buffers only, without pin swaps or buffer removal.
+2. Design rules (slew and capacitance, with the flow's 20% margins) and then
+   timing are repaired under the updated cell list and extraction, by sizing
+   and added buffers only, without pin swaps or buffer removal.
 3. Cells that kept their master stay locked, and only new and resized cells are
    legalized.
-4. The nets of new, resized and moved cells, and those on swapped pins whose
-   shapes differ, are routed again, and fill is inserted again.
+4. Every signal net is routed again on the guides of the frozen global route,
+   which the incremental global route changes only for the nets of new,
+   resized and swapped cells, and fill is inserted again. A reroute of only
+   the touched nets did not converge (run 10).
 
-The figures of the ECO are given in the following table.
+The figures of the ECO (run 11) are given in the following table.
 
 =====================================  ============  ============
 Figure                                 Limit         ECO
 =====================================  ============  ============
 ``xp33`` cells left                    0             0
 Cells swapped for their twins          --            14,892
-Cells added                            --            4
-Cells resized                          --            0
-Cells moved                            --            0
-Changed besides the swaps              10% of cells  0.01%
-Nets routed again                      --            64,264
-Setup WNS, func, SS                    0 ps          +49.8 ps
-Hold WNS, func, FF                     0 ps          +15.3 ps
+Cells added                            --            24
+Cells resized                          --            5
+Cells removed or moved                 --            0
+Changed besides the swaps              10% of cells  0.04%
+Nets with changed wires                --            39,640
+Setup WNS, func, SS                    0 ps          +48.5 ps
+Setup WNS, shift, SS                   0 ps          +287.0 ps
+Hold WNS, func, FF                     0 ps          +15.5 ps
+Worst slew, any corner                 320 ps        270.6 ps
+SLVT share                             25%           21.0%
 =====================================  ============  ============
 
-The ECO of run 10 fails the sign-off slew limit on 24 to 28 pins per corner
-(worst 348 ps against 320 ps), because its repair stage repaired timing only.
-The stage now repairs design rules first, and these figures will be replaced
-by those of the ECO that signs off. Until then the frozen design of run 09 is
-the signed-off one.
+The slack and slew figures are the sign-off command's, on SPEF extracted with
+the kit update's rules. The 24 added cells are 17 buffers of the design-rule
+repair and 7 hold buffers.
 
 The margin trial on the frozen layout of run 09 swapped 14,892 ``xp33`` cells
 with the updated capacitance and kept 59.8 ps of setup slack at SS without

@@ -92,3 +92,5 @@ netlist, which ``make eco`` runs after the sign-off run.
 
 Not run here: the ECO with the design repair, its sign-off with ``--release``
 and release 1.0.
+
+The ECO with the design repair is run 11 (``r11_eco_design_repair.rst``).

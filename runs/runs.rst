@@ -10,7 +10,10 @@ from global routing on. ``signoff.csv`` holds the sign-off figures of the run 09
 layout, written by ``make signoff SIGNOFF_ARGS=--record`` on it. Run 09 is the
 first to pass every sign-off check. Run 10 is the late kit update by ECO on the
 run 09 database; its figures are the router's on the updated extraction, and
-its sign-off is open (``r10_kit_update_eco.rst``).
+its sign-off failed the slew limit (``r10_kit_update_eco.rst``). Run 11 is the
+ECO with design repair ahead of timing repair, and its figures are the
+sign-off command's (``r11_eco_design_repair.rst``); ``signoff.csv`` holds them
+under ``scd_eco``.
 
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
 Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Overflow    DRC        Cells       Area (um2, cells)
@@ -25,4 +28,5 @@ Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Ove
 08    make signoff, route fix   2b4aadc     +76.2      0          +8.8       0           0          75,147      9,701
 09    make signoff, pass        593f784     +87.2      0          +16.0      0           0          75,486      9,731
 10    kit-update ECO, routed    4506d5a     +49.8      0          +15.3      0           0          75,490      9,731
+11    ECO with design repair    c8717b8     +48.5      0          +15.5      0           0          75,510      9,736
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
