@@ -33,7 +33,7 @@ The findings are listed in the following table.
 
    "R1", "The accumulator channel holds 616 wrapper flops and about 1,580 hold buffers between walls that carry 11 signal pins a micron. At 10 to 12 um it fills to 56 to 68%, over 85% with the row halo, and the cell estimate lacked about 3,000 hold buffers.", "high", "Channel about 20 um wide. The 106 unused data bits of each word are tied off. Hold and clock buffers are estimated at 8,500.", "First placement run: channel density, hold-buffer count and layout picture", "Measured. The channel is at 44.3% density with 316 hold buffers inside it, and the block has 1,238 hold buffers in all (run 02; 44.1% and 1,241 at 32 bins, run 03). The layout picture of run 03 is in runs/."
    "R2", "Record macros in two stacked pairs need 168 um, and the core is 145 to 153 um tall.", "medium", "Record macros in one row of four at the north-east.", "Floorplan check in CI: every macro inside the core, in R0 or MY", "Passed. The floorplan check found every macro inside the core in R0 or MY."
-   "R3", "Only six of the 30 ``xp33`` masters have an ``xp5`` or ``xp67`` twin of the same width. The kit update would turn the others into logic changes that move neighbours, beyond the 10% limit.", "high", "The frozen cell list bars the 24 masters without a twin and keeps the six.", "Synthesis report of ``xp33`` masters used. ECO run: banned and changed instance counts", "Partly. The ECO of run 10 swapped all 14,892 ``xp33`` cells of the frozen layout for their twins in place and changed 4 other cells (0.01%), and no ``xp33`` cell is left (``make eco-check``). Its sign-off is open on 24 to 28 pins over the slew limit."
+   "R3", "Only six of the 30 ``xp33`` masters have an ``xp5`` or ``xp67`` twin of the same width. The kit update would turn the others into logic changes that move neighbours, beyond the 10% limit.", "high", "The frozen cell list bars the 24 masters without a twin and keeps the six.", "Synthesis report of ``xp33`` masters used. ECO run: banned and changed instance counts", "Yes. The ECO of run 11 swapped all 14,892 ``xp33`` cells of the frozen layout for their twins in place, added 24 cells and resized 5 (0.04% changed besides the swaps), and no ``xp33`` cell is left (``make eco-check``, and the sign-off fault that plants one). ``signoff run signoff/scd_eco.toml --release`` passed at 1b6b85f."
    "R4", "A one-line last block row at 16 x 8 keeps the fit engine busy about 3,120 cycles after the last pixel, past a blanking of 2,048. A geometry change at the next ``px_sof`` reaches the frame's last fits (N = 32 instead of 16).", "medium", "Minimum vertical blanking 4,096 cycles. Geometry latched at ``px_sof`` into a frame context that holds until the tail ends, and no frame is accepted before then.", "test=geometry (one-line last row at the minimum blanking, then a geometry change)", "Passed."
    "R5", "12% more wire capacitance costs about 1.3 ps a stage, 28 ps on a 22-stage path before slew growth and twin input capacitance, more than a 25 ps margin.", "medium", "Before freeze the routed database is timed with M1 to M7 capacitance x 1.12 and the twins swapped in. The frozen setup target is that loss plus 25 ps.", "Trial timing run recorded in runs/ before freeze", "Passed. The trial lost 53.5 ps at worst on the run 06 layout, which set the frozen setup target at 79 ps. After the route repair the frozen layout holds 87.2 ps at SS, and the trial on it loses 47.1 ps at worst and keeps 59.8 ps (run 09, ``make eco-trial``)."
    "R6", "Histogram pairs are reused every second frame and never cleared. A still scene shows half a cut's distance every second frame, and 32-bit bins wrap after about 1,940 frames at 8K.", "high", "On the first line of each region row the flush writes without a read.", "test=cut (still scene over four frames or more, distance 0). The model checks bin totals against region pixel counts", "Passed."

@@ -179,21 +179,22 @@ Consumption
 -----------
 
 The block has one supply domain, VDD and VSS, fed on the M9 straps. The power
-of the final layout with its parasitics is given by mode in the following
-table (run 09, ``make power-report``). In func the activity is that of the
-bench's ``workload`` run at 1.0 GHz, as the sign-off power check recorded it.
-The shift mode has no workload, so every net toggles on half the edges of its
-clock at 100 MHz, and that figure is an estimate. The figures hold the
-standard cells and the SRAMs' Liberty power. The sign-off figure in func at
-TT is 65.1 mW, because it adds the macros' core power that the specification
+of the final layouts with their parasitics is given by mode in the following
+table (``make power-report``: run 11 for the ECO, run 09 for the frozen
+design). In func the activity is that of the bench's ``workload`` run at
+1.0 GHz, as the sign-off power check recorded it. The shift mode has no
+workload, so every net toggles on half the edges of its clock at 100 MHz, and
+that figure is an estimate. The figures hold the standard cells and the SRAMs'
+Liberty power. The sign-off figure in func at TT is 65.5 mW for the ECO (65.1
+mW frozen), because it adds the macros' core power that the specification
 estimates (15.2 mW).
 
-===================  ==========  ==========
-Mode                 TT (mW)     SS (mW)
-===================  ==========  ==========
-func, workload       49.9        46.9
-shift, estimated     10.5        10.1
-===================  ==========  ==========
+===================  ===========  ===========  ==============  ==============
+Mode                 ECO, TT      ECO, SS      Frozen, TT      Frozen, SS
+===================  ===========  ===========  ==============  ==============
+func, workload       50.3 mW      47.2 mW      49.9 mW         46.9 mW
+shift, estimated     10.7 mW      10.3 mW      10.5 mW         10.1 mW
+===================  ===========  ===========  ==============  ==============
 
 *SCD specification* estimates 40 to 70 mW at full rate, of which the ten macros
 take 15.2 mW (2.0 mW for each ``fakeram_256x128`` and 1.2 mW for each other).
@@ -389,8 +390,11 @@ The following points remain open or were not run.
 * The SRAM timing views are typical only, so paths through the macros, their
   power and the IR drop near them are estimates.
 * The clock limits apply at SS only, and the IR drop is static only. Hold is
-  worst at SS (+9.2 ps on the frozen layout), where the skew is largest, and is
-  required at FF only.
+  worst at SS (+12.9 ps on the ECO, +9.2 ps on the frozen layout), where the
+  skew is largest, and is required at FF only.
+* The ECO's setup slack at SS (+48.5 ps) is 38.7 ps below the frozen
+  design's: the kit update's wire capacitance and the full reroute took it.
+  It is the margin left for any later change.
 * The shift power is an estimate, since there is no shift workload.
 * Only the scan shift is verified. No test patterns and no capture timing
   beyond the functional mode are part of the hand-off.

@@ -94,5 +94,21 @@ clock report                    pass at SS, TT and FF: at SS mean 310.5 ps, late
 scan shift                      pass: 16 chains, 10,582 scan flops
 ==============================  =========================================================
 
-``runs/signoff.csv`` holds the run's ``scd_eco`` figures. The release run of
-the ECO is recorded in ``doc/release.rst``.
+``runs/signoff.csv`` holds the run's ``scd_eco`` figures.
+
+Release run
+===========
+
+``make eco SIGNOFF_ARGS=--release THREADS=8`` then ran in a fresh checkout
+of 1b6b85f beside the project's lock, with ``build/`` a link to the ECO's
+build. make found every stage unchanged by content; the swap stage ran again,
+because its start check's stamp was new in that checkout, and wrote the same
+database, so nothing after it ran (0111778 stops that). The sign-off run
+ended ``SIGNOFF PASS scd_eco: 32 passed; not applicable: antenna, levels``,
+with ``lock``, ``faults`` (the planted banned cell) and ``record`` passing,
+and every own check of ``make eco`` passed. The power report of the ECO gave
+50.3 mW in func and 10.7 mW in shift (estimated) at TT, without the macros'
+core power.
+
+The routed ECO layout (M3 to M7, straps included) is ``r11_eco_routed.png``,
+drawn by ``scripts/gds_picture.py`` from ``eco_final.gds``.
