@@ -16,67 +16,79 @@ power straps orange): the accumulator pair at the north-west, the record macros
 in one row at the north-east and the histogram macros along the south-west.
 The routed layout and the global-route congestion of the same run are
 [runs/r09_routed.png](runs/r09_routed.png) and
-[runs/r09_congestion.png](runs/r09_congestion.png).
+[runs/r09_congestion.png](runs/r09_congestion.png), and the routed layout of
+the released ECO (run 11) is [runs/r11_eco_routed.png](runs/r11_eco_routed.png).
 
 ## Status
 
-The frozen design is signed off: `make signoff` built it from a clone of
-commit `593f784` with an empty `build/`, and the sign-off command passed every
-check in both modes at SS, TT and FF (run 09). Its figures were recorded by
-`make signoff SIGNOFF_ARGS=--record` at commit `639d5f8` on the same
-layout, whose stages make found unchanged by content (the GDS was streamed
-again from the same DEF). The RTL last changed at
-`593f784`, in register names only. The following table gives the targets
-against the measured figures, each with the run and commit that produced it.
+Release 1.0 is declared at the commit that adds this paragraph, which
+follows the release runs; its release note is
+[doc/release.rst](doc/release.rst). It hands off the late kit update's ECO of
+the frozen layout (run 11). Both configurations passed the sign-off command
+with `--release`, which allows no open item:
+
+| Design | Run | Commit | Verdict |
+|---|---|---|---|
+| ECO, `signoff/scd_eco.toml` | `make eco SIGNOFF_ARGS=--release THREADS=8` in a fresh checkout | `1b6b85f` | `SIGNOFF PASS scd_eco: 32 passed; not applicable: antenna, levels` |
+| frozen, `signoff/scd.toml` | `signoff run signoff/scd.toml --release -j 8` in a fresh checkout | `1b5eab3` | `SIGNOFF PASS scd: 30 passed; not applicable: frozen, antenna, levels, faults` |
+
+The frozen design was built by `make signoff` from an empty `build/` at
+`593f784` (run 09), the commit at which the RTL last changed (in register
+names only). The ECO was built by `make eco-build` from a copy of that build
+(run 11), after make had checked the frozen database's netlist and placement
+digest against `flow/frozen_start.txt`. Later commits changed no input of
+either layout, and make found every stage unchanged by content. Each release
+run ran in a fresh checkout beside the project's lock (`lock` passed), with
+`build/` a link to its design's build. The commits after `1b6b85f` change
+documents, the `release-views` target (`57a53a0`) and make's dependency of
+the ECO swap on its start check (`0111778`) only, and those after `1b5eab3`
+documents only. The following table gives the targets against the measured figures, each with
+the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup WNS +87.2 ps (func), +299.9 ps (shift), extracted | run 09, `593f784` |
-| Hold at FF, 8 ps uncertainty | 0 ps | +16.0 ps (func and shift); worst over the corners +9.2 ps at SS | run 09, `593f784` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | ECO: setup WNS +48.5 ps (func), +287.0 ps (shift). Frozen: +87.2 ps, +299.9 ps | run 11, `1b6b85f`; run 09, `593f784` |
+| Hold at FF, 8 ps uncertainty | 0 ps | ECO: +15.5 ps (func and shift). Frozen: +16.0 ps; worst over the corners +12.9 and +9.2 ps at SS | run 11, `1b6b85f`; run 09, `593f784` |
 | Frozen setup target for the kit update | 79 ps at SS | 87.2 ps; +59.8 ps after the trial update (worst loss 47.1 ps) | run 09, `593f784` |
 | Frozen hold margin for the kit update | 10 ps at FF | 16.0 ps (func), 17.3 ps (shift), own check | run 09, `593f784` |
-| Throughput | 4 pixels a cycle | 4.00 (bench `workload`) | run 09, `593f784` |
-| Standard cells | 50,000 planned, 100,000 ceiling | 75,486 placed (50,122 logic, 10,590 flops, 9,538 hold buffers) | run 09, `593f784` |
-| Outline | 1.6:1, long side west to east | die 248.832 x 155.520 um (38,698 um2), core 244.512 x 151.200 um | run 09, `593f784` |
+| Throughput | 4 pixels a cycle | 4.00 (bench `workload`) | run 11, `1b6b85f` |
+| Standard cells | 50,000 planned, 100,000 ceiling | ECO 75,510; frozen 75,486 placed (50,122 logic, 10,590 flops, 9,538 hold buffers) | run 11; run 09 |
+| Outline | 1.6:1, long side west to east | die 248.832 x 155.520 um (38,698 um2), core 244.512 x 151.200 um | run 09, kept by the ECO |
 | Starting utilization, fixed at freeze | 52% | 51.9% at floorplan (own check) | run 09, `593f784` |
-| SLVT share | at most 25% of cells | 21.0% | run 09, `593f784` |
-| Clock at SS | mean 310 +/- 10 ps, latest 350 ps, skew 80 ps | mean 305.3 ps, latest sink 341.0 ps, skew 75.6 ps (own clock report) | run 09, `593f784` |
-| Static IR drop | 2.5% per rail | VDD 1.64%, VSS 1.59% | run 09, `593f784` |
-| Power, func at TT | 40 to 70 mW estimated | 65.1 mW (workload) | run 09, `593f784` |
-| Routing layers | signals M1 to M7 | no signal above M7 | run 09, `593f784` |
-| DRC and LVS | no class beyond a stock block's | pass | run 09, `593f784` |
-| Register check against the RTL | every register proved | pass (12 of 32,276 points on random cycles) | run 09, `593f784` |
-| ECO: banned cells, changed cells | 0, at most 10% | 0 `xp33` left of 14,892 swapped, 4 cells changed besides (0.01%) | run 10, `4506d5a` |
-| ECO: sign-off | `SIGNOFF PASS` | **not met**: 24 to 28 pins over the 320 ps slew limit (worst 348 ps); setup +49.8 ps at SS, hold +15.3 ps at FF (router's extraction) | run 10, `4506d5a` |
+| SLVT share | at most 25% of cells | 21.0% (ECO and frozen) | run 11; run 09 |
+| Clock at SS | mean 310 +/- 10 ps, latest 350 ps, skew 80 ps | ECO: mean 310.5 ps, latest sink 345.3 ps, skew 74.7 ps. Frozen: 305.3, 341.0, 75.6 ps (own clock report) | run 11, `1b6b85f`; run 09 |
+| Static IR drop | 2.5% per rail | VDD 1.64%, VSS 1.59% (ECO and frozen) | run 11; run 09 |
+| Power, func at TT | 40 to 70 mW estimated | ECO 65.5 mW, frozen 65.1 mW (workload) | run 11; run 09 |
+| Routing layers | signals M1 to M7 | no signal above M7 | run 11; run 09 |
+| DRC and LVS | no class beyond a stock block's | pass | run 11; run 09 |
+| Register check against the RTL | every register proved | pass (12 of 32,276 points on random cycles) | run 11; run 09 |
+| ECO: banned cells, changed cells | 0, at most 10% | 0 `xp33` left of 14,892 swapped; 24 added and 5 resized (0.04%) | run 11, `1b6b85f` |
+| ECO: sign-off | `SIGNOFF PASS` | pass with `--release` | run 11, `1b6b85f` |
 
 Closed: the specification and reference model, the full-size RTL, the
 self-checking testbench (12 runs, all passing word for word against the model,
-also on the final netlist), coverage, mutants (29 of 30 and 18 of 20 caught),
+also on the final netlists), coverage, mutants (29 of 30 and 18 of 20 caught),
 constraints of both modes, clock-domain crossings, equivalence of the final
-netlist with the synthesized one and with the RTL, timing in both modes at
+netlists with the synthesized one and with the RTL, timing in both modes at
 every corner, electrical rules, placement, power grid, routing, DRC, LVS,
-static IR drop, the frozen views, the kit-update margins, and the project's own
-checks (scan shift through all 16 chains of the final netlist, the four-state
-check after reset, the internal-state check, the 4K frames against the model,
-the floorplan and scan check, the clock, cell, hold-margin and power reports,
-and the ECO margin trial). `make check-4k` passed on the RTL of `593f784`
-in this session too. `signoff/pending` holds no row of the frozen design; its
-one row is the ECO's slew miss.
+static IR drop, the hand-off views of both designs, the kit-update margins,
+the kit update by ECO, and the project's own checks (scan shift through all
+16 chains of both final netlists, the four-state check after reset, the
+internal-state check, the 4K frames against the model, the floorplan and scan
+check, the clock, cell, hold-margin and power reports, the ECO's banned-cell
+and changed-cell check, and the ECO margin trial). `make check-4k` last passed
+on the RTL of `593f784`. `signoff/pending` is empty.
 
-Open: the late kit update (ECO, run 10). The swap, repair and route ran on
-the signed-off frozen database and its own checks pass (no `xp33` cell left,
-4 cells changed besides the swaps, clock at SS 310.6 ps mean, 344.5 ps latest
-and 73.0 ps skew, SLVT 21.0%), but its sign-off run fails the slew limit on
-24 to 28 pins per corner, because the ECO repair stage repaired timing only.
-The stage now repairs design rules first (`13f37c9`); the ECO has not yet
-been built and signed off with it. Release 1.0 is therefore not declared, and
-the ECO's views in `views/eco` are those of run 10.
+Open: nothing of the requirements. Two earlier release runs of the frozen
+design failed the register check against the RTL on the same layout (see
+the known weaknesses); the third passed.
 
-[runs/signoff.csv](runs/signoff.csv) holds the figures of run 09, written by
-`signoff run --record`. The clone that built run 09 has no lock beside it, so
-its lock check was not applicable; `signoff lock` in the project checkout
-passed (0 of 1 locked files missing or changed). The design is flat, so flat
-timing across a hierarchy does not apply.
+[runs/signoff.csv](runs/signoff.csv) holds the figures of run 09 (`scd`) and
+run 11 (`scd_eco`), each written by `signoff run --record` in a run of its
+own; the release runs compared their figures with it. `signoff lock` in the
+project checkout passed (0 of 1 locked files missing or changed), and the
+ECO's release run compared the lock too. The design is flat, so flat timing
+across a hierarchy does not apply.
 
 ## Known weaknesses
 
@@ -93,12 +105,28 @@ timing across a hierarchy does not apply.
 - The SRAM timing views are typical only, so paths through the macros, their
   power and the IR drop near them are estimates. The macros' core power is the
   locked estimate (2.0 mW for each `fakeram_256x128`, 1.2 mW for each other).
-- Hold at SS is the worst over the corners (+9.2 ps), because the clock skew
-  is largest there (75.6 ps). Hold is required at FF only.
+- Hold at SS is the worst over the corners (ECO +12.9 ps, frozen +9.2 ps),
+  because the clock skew is largest there (74.7 and 75.6 ps). Hold is
+  required at FF only.
+- The ECO keeps +48.5 ps of setup slack at SS, 38.7 ps less than the frozen
+  design: that is the margin left for a later change.
 - The shift mode's power is an estimate with every net toggling on half its
   clock edges, since there is no shift workload.
 - The committed SDC views drop `write_sdc`'s date line. The LEF and Liberty
-  views carry no date.
+  views carry no date. Each SPEF keeps its `*DATE` line, so its digest in
+  [doc/release_views.rst](doc/release_views.rst) changes with every rebuild;
+  the netlist and GDS are the same bytes at every rebuild of a database.
+- The sign-off command's register check against the RTL (`rtl`) gave
+  different results on the same RTL and nearly the same layout. Five runs
+  on the frozen and the ECO layout took 2,722 to 3,344 s and proved all but
+  12 of 32,276 compare points; two release runs of the frozen design with
+  `-j 4`, which shared the machine with other runs, took 4,672 and 5,567 s,
+  paired only 10,271 and 6,972 registers and reported over a thousand of
+  them as different. The check's search for register
+  invariants stops after a fixed wall-clock time (30 minutes in signoff
+  1.6d), so a slow run ends with a weaker pairing. Sign-off runs of this
+  design are therefore made with `-j 8` (`THREADS=8`) on an otherwise idle
+  machine.
 - Any edit of `flow/settings.tcl` reruns every stage from the floorplan,
   because all stages read it.
 
@@ -133,7 +161,8 @@ Python 3 with NumPy.
 | `make hold-margin` | Hold at FF in both modes against the 10 ps kept for the kit update |
 | `make power-report` | Power by mode (func from the sign-off workload, shift estimated) at TT and SS |
 | `make kit-update` | The late kit update's cell list and RC data, written under `build/kit_update` |
-| `make eco` | The kit-update ECO from the frozen database, its views, its sign-off and own checks |
+| `make eco` | The kit-update ECO from the frozen database, its views, its sign-off and own checks (banned and changed cells, cells, clock, scan shift, power) |
+| `make release-views` | Size and digest of the rebuilt netlist, SPEF and GDS of both designs, into `doc/release_views.rst` |
 
 Builds go to `build/`. Set `THREADS` to pin the thread count of every tool run
 (default 4). `make signoff` takes about three hours on 8 threads, an hour of it
