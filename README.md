@@ -86,8 +86,8 @@ the known weaknesses); the third passed.
 [runs/signoff.csv](runs/signoff.csv) holds the figures of run 09 (`scd`) and
 run 11 (`scd_eco`), each written by `signoff run --record` in a run of its
 own; the release runs compared their figures with it. `signoff lock` in the
-project checkout passed (0 of 1 locked files missing or changed), and the
-ECO's release run compared the lock too. The design is flat, so flat timing
+project checkout passed (0 of 1 locked files missing or changed), and both
+release runs compared the lock too. The design is flat, so flat timing
 across a hierarchy does not apply.
 
 ## Known weaknesses

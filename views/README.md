@@ -9,7 +9,7 @@ corner a session, through `make views` for the frozen design and
 | Folder | Design | Database |
 |---|---|---|
 | `frozen/` | frozen design | `build/scd/6_final.odb` |
-| `eco/` | kit-update ECO, the design planned for release 1.0 | `build/scd/eco_final.odb` |
+| `eco/` | kit-update ECO, the design handed off in release 1.0 | `build/scd/eco_final.odb` |
 
 Each folder holds `scd.lef`, `scd_SS.lib`, `scd_TT.lib`, `scd_FF.lib`,
 `scd_func.sdc` and `scd_shift.sdc`. The sign-off configurations compare them
