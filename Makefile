@@ -16,7 +16,7 @@ export THREADS
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all cases cases-check bench mutants coverage early floorplan-check ci ci-function ci-place signoff model-check
+.PHONY: all cases cases-check bench mutants coverage early floorplan-check ci ci-function ci-place signoff signoff-frozen model-check
 
 all: place
 
@@ -88,11 +88,19 @@ include flow/eco.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every result from the committed files, the sign-off command with every
-# check, and the project's own checks on the final layout. All of them run,
-# and the target fails at the end where one failed.
+# check, and the project's own checks on the final layout, for the frozen
+# design and then for its kit-update ECO. All of them run, and the target
+# fails at the end where one failed.
 FINAL_DB := $(SCD_BUILD)/6_final.odb
 
-signoff: gds views
+signoff:
+	@status=0; \
+	$(MAKE) signoff-frozen || status=1; \
+	$(MAKE) eco || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: the frozen design or the ECO failed, see above"; fi; \
+	exit $$status
+
+signoff-frozen: gds views
 	@status=0; \
 	$(MAKE) bump-check || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/scd || status=1; \
@@ -105,5 +113,5 @@ signoff: gds views
 	$(MAKE) hold-margin || status=1; \
 	$(MAKE) power-report || status=1; \
 	$(MAKE) eco-trial || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: some checks failed, see above"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff-frozen: some checks failed, see above"; fi; \
 	exit $$status

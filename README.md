@@ -144,7 +144,8 @@ Python 3 with NumPy.
 |---|---|
 | `.ci/run` | The landing checks; it calls `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,mutants,coverage`, beside the flow through global placement, the floorplan and scan check, and `signoff run --early` |
-| `make signoff` | Every result from the committed files, the whole `signoff run`, then the project's own checks on the final layout; fails where any of them fails |
+| `make signoff` | `make signoff-frozen`, then `make eco`; fails where either fails |
+| `make signoff-frozen` | The frozen design from the committed files, the whole `signoff run`, then the project's own checks on the final layout; fails where any of them fails |
 | `make cases` | Expected results of the bench from the reference model |
 | `make bench` | The bench on RTL through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement, scan stitch and repair |
@@ -165,9 +166,10 @@ Python 3 with NumPy.
 | `make release-views` | Size and digest of the rebuilt netlist, SPEF and GDS of both designs, into `doc/release_views.rst` |
 
 Builds go to `build/`. Set `THREADS` to pin the thread count of every tool run
-(default 4). `make signoff` takes about three hours on 8 threads, an hour of it
-the sign-off run. `SIGNOFF_ARGS` passes `--record` or `--release` to the
-sign-off runs of `make signoff` and `make eco`.
+(default 4). `make signoff-frozen` takes about three hours on 8 threads, an
+hour of it the sign-off run, and `make eco` about two hours more.
+`SIGNOFF_ARGS` passes `--record` or `--release` to the sign-off runs of
+`make signoff-frozen` and `make eco`.
 
 ## Layout
 
