@@ -239,10 +239,6 @@ VIEWS_DIR    := $(SCD_BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_FILES    = $(foreach file,scd.v scd.lef scd_func.sdc scd_shift.sdc $(foreach corner,$(VIEW_CORNERS),scd_$(corner).lib scd_$(corner).spef),$(1)/$(file))
 
-# write_sdc stamps the date into its header, which would make a rebuilt view
-# differ from the committed one, so that line is dropped.
-SDC_DATE := ^\# [A-Z][a-z][a-z] [A-Z][a-z][a-z] [ 0-9][0-9] [0-9:]* [0-9]*$$
-
 # $(call hand_off_views,DATABASE,FOLDER,RULES,EXTRA_INPUTS)
 # The views follow the content of their inputs through a stamp, not the dates
 # of the committed files.
@@ -262,13 +258,11 @@ $(2)/scd.v $(2)/scd.lef $(2)/scd_func.sdc &: $(SCD_BUILD)/$(notdir $(2)).sha1 $(
 	VIEW_CORNER=netlist VIEW_DB=$(1) VIEW_DIR=$(2) THREADS=$$(THREADS) \
 	    $$(OPENROAD) -no_init -exit flow/views.tcl > $(2)/views_netlist.log 2>&1 \
 	    || (tail -30 $(2)/views_netlist.log; exit 1)
-	sed -i '/$$(SDC_DATE)/d' $(2)/scd_func.sdc
 
 $(2)/scd_shift.sdc: $(SCD_BUILD)/$(notdir $(2)).sha1 $(2)/scd_SS.spef $(2)/scd_FF.spef
 	VIEW_CORNER=shift VIEW_DB=$(1) VIEW_DIR=$(2) THREADS=$$(THREADS) \
 	    $$(OPENROAD) -no_init -exit flow/views.tcl > $(2)/views_shift.log 2>&1 \
 	    || (tail -30 $(2)/views_shift.log; exit 1)
-	sed -i '/$$(SDC_DATE)/d' $(2)/scd_shift.sdc
 endef
 
 $(eval $(call hand_off_views,$(SCD_BUILD)/6_final.odb,$(VIEWS_DIR),$(PLATFORM_DIR)/rcx_patterns.rules,))

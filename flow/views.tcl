@@ -16,6 +16,36 @@ file mkdir $views_dir
 
 read_db $view_db
 
+# write_sdc stamps the date into its header and lists the derates of library
+# cells in no fixed order, either of which would make a rebuilt view differ
+# from the committed one. The date line is dropped and each run of derate
+# lines is sorted, which leaves the constraints unchanged.
+proc write_view_sdc {path} {
+    write_sdc $path
+    set channel [open $path]
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+
+    set output  {}
+    set derates {}
+    foreach line $lines {
+        if {[regexp {^# [A-Z][a-z]{2} [A-Z][a-z]{2} [ 0-9][0-9] [0-9:]+ [0-9]+$} $line]} {
+            continue
+        }
+        if {[string match "set_timing_derate *" $line]} {
+            lappend derates $line
+            continue
+        }
+        lappend output {*}[lsort $derates] $line
+        set derates {}
+    }
+    lappend output {*}[lsort $derates]
+
+    set channel [open $path w]
+    puts $channel [join $output "\n"]
+    close $channel
+}
+
 # ----------------------------------------------------------------------------
 # Netlist, abstract and constraints
 # ----------------------------------------------------------------------------
@@ -41,7 +71,7 @@ if {$corner eq "netlist"} {
     }
     write_verilog -remove_cells $physical $views_dir/scd.v
     write_abstract_lef -bloat_occupied_layers $views_dir/scd.lef
-    write_sdc $views_dir/scd_func.sdc
+    write_view_sdc $views_dir/scd_func.sdc
     exit
 }
 
@@ -52,7 +82,7 @@ if {$corner eq "shift"} {
     }
     set ::clock_tree_built 1
     read_sdc constraints/scd_shift.sdc
-    write_sdc $views_dir/scd_shift.sdc
+    write_view_sdc $views_dir/scd_shift.sdc
     exit
 }
 
