@@ -1,5 +1,5 @@
 ==========================================================
-Scene-cut and fade detector: release note, release 1.0
+Scene-cut and fade detector: release note, release 1.0.1
 ==========================================================
 
 .. sectnum::
@@ -7,56 +7,62 @@ Scene-cut and fade detector: release note, release 1.0
 Release
 =======
 
-Release 1.0 hands off the kit-update ECO of the block ``scd`` (run 11): the
-frozen layout of run 09 with every ``xp33`` cell swapped for its twin and
-repaired under the late kit update's cell list and extraction rules. The
-frozen design stays buildable by ``make signoff`` and signed off, and the
-ECO is rebuilt from it by ``make eco``.
+Release 1.0.1 hands off the kit-update ECO of the block ``scd``: the frozen
+layout of run 09 with every ``xp33`` cell swapped for its twin and repaired
+under the late kit update's cell list and extraction rules (run 11). The
+design is the one of release 1.0. Release 1.0.1 adds that both designs are
+rebuilt from an empty ``build/`` and pass sign-off on the rebuild (run 12),
+with the SDC views written in a fixed order. ``make signoff`` builds and signs
+off the frozen design and then the ECO (``make signoff-frozen`` and
+``make eco``).
 
-Release 1.0 is the commit that adds this note, which follows its sign-off
+Release 1.0.1 is the commit that adds this note, which follows its sign-off
 runs. The runs are given in the following table. Both ran with
-``--release``, which allows no open item, and compared the figures with
-``runs/signoff.csv``. The commits after 1b6b85f change documents, the
-``release-views`` target and make's dependency of the ECO swap on its start
-check only, and those after 1b5eab3 documents only.
+``--release``, which allows no open item, on the build of run 12, and
+compared the figures with ``runs/signoff.csv``. The commits after 5269f7a
+change documents and the release report of ``scripts/release_views.py``
+only.
 
 ===========  ===================================  ==========  ============================
 Design       Command                              Commit      Verdict
 ===========  ===================================  ==========  ============================
-frozen       ``signoff run signoff/scd.toml       1b5eab3     ``SIGNOFF PASS scd``: 30
+frozen       ``signoff run signoff/scd.toml       5269f7a     ``SIGNOFF PASS scd``: 30
              --release -j 8``                                 passed; not applicable:
                                                               frozen, antenna, levels,
                                                               faults
-ECO          ``make eco SIGNOFF_ARGS=--release    1b6b85f     ``SIGNOFF PASS scd_eco``:
+ECO          ``make eco SIGNOFF_ARGS=--release    5269f7a     ``SIGNOFF PASS scd_eco``:
              THREADS=8``                                      32 passed; not applicable:
                                                               antenna, levels
 ===========  ===================================  ==========  ============================
 
-The frozen layout was built by ``make signoff`` from an empty ``build/`` at
-593f784 (run 09), the commit at which the RTL last changed, and the ECO by
-``make eco-build`` from a copy of that build (run 11), after make had checked
-the frozen database's netlist and placement digest against
-``flow/frozen_start.txt``. Each release run was made in a fresh checkout of
-its commit, whose ``build/`` was a link to the build of its design. Before
-the ECO's release run, make found every stage unchanged by content; the swap
-ran again and wrote the same database, so nothing after it ran. Before the
-frozen release run, ``make signoff`` at c8717b8 synthesised again once, to
-the same netlist, because the synthesis stamp had changed its form
-(adef944), and wrote the views again; no layout stage ran. Both release runs ran
-beside the project's lock, and their ``lock`` checks passed. Both runs compared
-their figures with ``runs/signoff.csv`` (``record``), which holds the
-figures of the record runs of run 09 and run 11.
+Run 12 built the frozen layout by ``make signoff THREADS=8`` from an empty
+``build/`` in a fresh checkout of 84d6685 (release 1.0), and the ECO by
+``make eco THREADS=8`` on it, after make had checked the rebuilt frozen
+database's netlist and placement digest against ``flow/frozen_start.txt``.
+Both wrote the same netlists, placements and routes as runs 09 and 11, and
+the same SPEF and GDS apart from their write dates. The first sign-off run of
+the frozen design failed ``rebuilt`` only: ``write_sdc`` had listed the SRAM
+derates of the SDC views in another order than the committed views, which
+came from the session of run 09. ``flow/views.tcl`` now sorts them
+(2368eef), and the SDC views of both designs were committed again with the
+same lines (5269f7a). The checkout was then updated to 5269f7a, and the views
+of both designs were written again by it before the release runs. Both
+release runs ran beside the project's lock, and their ``lock`` checks passed.
 
 ``make eco`` also ran the ECO's own checks after the sign-off run, and all
 passed: no ``xp33`` cell left and 0.04% of the cells changed besides the
-swaps, SLVT 21.0%, the clock report at SS, TT and FF, the scan shift through
-all 16 chains of the ECO netlist, and the power report. The frozen design's
-own checks passed in ``make signoff SIGNOFF_ARGS=--release THREADS=4`` at
-c8717b8 on the same build (scan shift, four-state and internal-state checks,
-cell, clock and floorplan checks, hold margin, power report and the ECO
-margin trial); the sign-off run of that ``make signoff`` failed ``rtl`` (see
-*Open items and weaknesses*), and the frozen release run above followed it on the
-same build.
+swaps (24 added, 5 resized), SLVT 21.0%, the clock report at SS, TT and FF
+(mean 310.5 ps, latest sink 345.3 ps and skew 74.7 ps at SS), the scan shift
+through all 16 chains of the ECO netlist, and the power report (func
+50.3 mW at TT).
+The frozen design's own checks passed in run 12's ``make signoff`` on the
+same layout (scan shift, four-state and internal-state checks, cell, clock
+and floorplan checks, hold margin, power report and the ECO margin trial).
+
+Release 1.0, at 84d6685, handed off the same design from the builds of runs 09
+and 11. Its release runs passed at 1b6b85f (ECO, ``SIGNOFF PASS scd_eco``: 32
+passed) and 1b5eab3 (frozen, ``SIGNOFF PASS scd``: 30 passed). A rebuild at
+its commit fails ``rebuilt`` on the SDC views, as run 12 found.
 
 Hand-off views
 ==============
@@ -68,10 +74,12 @@ FF and the SDC of both modes are committed under ``views/eco`` (the ECO) and
 with the views that it rebuilt (``rebuilt``). The netlist, the SPEF of SS, TT
 and FF and the GDS are not committed: ``make eco`` and ``make signoff``
 rebuild them. Their sizes and SHA-256 digests, as built for the release runs,
-are given in `release_views.rst <release_views.rst>`_. The netlist and the
-GDS are the same bytes at every rebuild of the same database; each SPEF
-carries the time of its writing in its ``*DATE`` line, so its digest changes
-with each rebuild.
+are given in `release_views.rst <release_views.rst>`_. Each SPEF carries the
+time of its writing in its ``*DATE`` line and the GDS in the dates of its
+library and structure headers, so their plain digests change with each
+rebuild. The table's last column digests each file with those dates left
+out, and run 12 found it equal to the builds of runs 09 and 11 for every
+view of both designs. The netlist is the same bytes at every rebuild.
 
 =============  ==========================================  ==========================
 View           Files                                       Where
@@ -132,7 +140,10 @@ following points are known; the README and the hand-off notes list the rest.
   RTL (five, 2,722 to 3,344 s) proved all but 12 of 32,276 compare points.
   The check's search for register invariants stops after a fixed wall-clock
   time (30 minutes in signoff 1.6d). Sign-off runs of this design are made
-  with ``-j 8`` on an otherwise idle machine.
+  with ``-j 8`` on an otherwise idle machine. Run 12's runs of the check, all
+  with ``-j 8``, passed: 2,928 s on the rebuilt frozen layout, 3,160 s in its
+  release run, while the ECO's routing ran beside it, and 2,881 s in the
+  ECO's release run.
 * The SRAM timing views are typical only, so paths through the macros, their
   power and the IR drop near them are estimates.
 * The ECO keeps +48.5 ps of setup slack at SS, 38.7 ps less than the frozen

@@ -13,7 +13,8 @@ run 09 database; its figures are the router's on the updated extraction, and
 its sign-off failed the slew limit (``r10_kit_update_eco.rst``). Run 11 is the
 ECO with design repair ahead of timing repair, and its figures are the
 sign-off command's (``r11_eco_design_repair.rst``); ``signoff.csv`` holds them
-under ``scd_eco``.
+under ``scd_eco``. Run 12 rebuilt both designs from an empty ``build/`` and
+repeated the figures of runs 09 and 11 (``r12_rebuild_from_empty.rst``).
 
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
 Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Overflow    DRC        Cells       Area (um2, cells)
@@ -29,4 +30,6 @@ Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Ove
 09    make signoff, pass        593f784     +87.2      0          +16.0      0           0          75,486      9,731
 10    kit-update ECO, routed    4506d5a     +49.8      0          +15.3      0           0          75,490      9,731
 11    ECO with design repair    c8717b8     +48.5      0          +15.5      0           0          75,510      9,736
+12    rebuild, frozen           84d6685     +87.2      0          +16.0      0           0          75,486      9,731
+12    rebuild, ECO              84d6685     +48.5      0          +15.5      0           0          75,510      9,736
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================

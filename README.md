@@ -21,29 +21,35 @@ the released ECO (run 11) is [runs/r11_eco_routed.png](runs/r11_eco_routed.png).
 
 ## Status
 
-Release 1.0 is declared at the commit that adds this paragraph, which
-follows the release runs; its release note is
+Release 1.0.1 is declared at the commit that adds this paragraph, which
+follows its release runs; its release note is
 [doc/release.rst](doc/release.rst). It hands off the late kit update's ECO of
-the frozen layout (run 11). Both configurations passed the sign-off command
-with `--release`, which allows no open item:
+the frozen layout, the design of release 1.0. For it both designs were
+rebuilt from an empty `build/` (run 12): `make signoff` at `84d6685` built
+and signed off the frozen design, and `make eco` built the ECO on it. Run 12
+wrote the same netlists, placements and routes as runs 09 and 11, the same
+SPEF and GDS apart from their write dates, and the same sign-off figures. Its
+first sign-off run of the frozen design failed `rebuilt` only, because
+`write_sdc` listed the SRAM derates in another order than the committed SDC
+views. `flow/views.tcl` now sorts them (`2368eef`), and the SDC views of both
+designs were committed again (`5269f7a`). Both configurations then passed the
+sign-off command with `--release`, which allows no open item, on the build of
+run 12:
 
 | Design | Run | Commit | Verdict |
 |---|---|---|---|
-| ECO, `signoff/scd_eco.toml` | `make eco SIGNOFF_ARGS=--release THREADS=8` in a fresh checkout | `1b6b85f` | `SIGNOFF PASS scd_eco: 32 passed; not applicable: antenna, levels` |
-| frozen, `signoff/scd.toml` | `signoff run signoff/scd.toml --release -j 8` in a fresh checkout | `1b5eab3` | `SIGNOFF PASS scd: 30 passed; not applicable: frozen, antenna, levels, faults` |
+| ECO, `signoff/scd_eco.toml` | `make eco SIGNOFF_ARGS=--release THREADS=8` | `5269f7a` | `SIGNOFF PASS scd_eco: 32 passed; not applicable: antenna, levels` |
+| frozen, `signoff/scd.toml` | `signoff run signoff/scd.toml --release -j 8` | `5269f7a` | `SIGNOFF PASS scd: 30 passed; not applicable: frozen, antenna, levels, faults` |
 
-The frozen design was built by `make signoff` from an empty `build/` at
-`593f784` (run 09), the commit at which the RTL last changed (in register
-names only). The ECO was built by `make eco-build` from a copy of that build
-(run 11), after make had checked the frozen database's netlist and placement
-digest against `flow/frozen_start.txt`. Later commits changed no input of
-either layout, and make found every stage unchanged by content. Each release
-run ran in a fresh checkout beside the project's lock (`lock` passed), with
-`build/` a link to its design's build. The commits after `1b6b85f` change
-documents, the `release-views` target (`57a53a0`) and make's dependency of
-the ECO swap on its start check (`0111778`) only, and those after `1b5eab3`
-documents only. The following table gives the targets against the measured figures, each with
-the run and commit that produced it.
+Both release runs ran beside the project's lock (`lock` passed). The commits
+after `5269f7a` change documents and the release report of
+`scripts/release_views.py` only. Release 1.0 (`84d6685`) handed off the same
+design from the builds of runs 09 and 11, whose release runs passed at
+`1b6b85f` (ECO) and `1b5eab3` (frozen); a rebuild at its commit fails
+`rebuilt`, as run 12 found. The figures below are those of runs 09 and 11,
+which run 12 repeated. The RTL last changed at `593f784` (run 09), in register
+names only. The following table gives the targets against the measured
+figures, each with the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -79,13 +85,14 @@ check, the clock, cell, hold-margin and power reports, the ECO's banned-cell
 and changed-cell check, and the ECO margin trial). `make check-4k` last passed
 on the RTL of `593f784`. `signoff/pending` is empty.
 
-Open: nothing of the requirements. Two earlier release runs of the frozen
-design failed the register check against the RTL on the same layout (see
-the known weaknesses); the third passed.
+Open: nothing of the requirements. Two release runs of the frozen design
+for release 1.0 failed the register check against the RTL on the same layout
+(see the known weaknesses); every run of the check since has passed.
 
 [runs/signoff.csv](runs/signoff.csv) holds the figures of run 09 (`scd`) and
 run 11 (`scd_eco`), each written by `signoff run --record` in a run of its
-own; the release runs compared their figures with it. `signoff lock` in the
+own; the release runs of run 12 compared their figures with it and found them
+equal. `signoff lock` in the
 project checkout passed (0 of 1 locked files missing or changed), and both
 release runs compared the lock too. The design is flat, so flat timing
 across a hierarchy does not apply.
@@ -112,10 +119,12 @@ across a hierarchy does not apply.
   design: that is the margin left for a later change.
 - The shift mode's power is an estimate with every net toggling on half its
   clock edges, since there is no shift workload.
-- The committed SDC views drop `write_sdc`'s date line. The LEF and Liberty
-  views carry no date. Each SPEF keeps its `*DATE` line, so its digest in
-  [doc/release_views.rst](doc/release_views.rst) changes with every rebuild;
-  the netlist and GDS are the same bytes at every rebuild of a database.
+- The committed SDC views drop `write_sdc`'s date line and sort its derate
+  lines. The LEF and Liberty views carry no date. Each SPEF keeps its `*DATE`
+  line and the GDS its write dates, so their plain digests in
+  [doc/release_views.rst](doc/release_views.rst) change with every rebuild;
+  the digests without the dates there were the same in runs 09, 11 and 12,
+  and the netlist is the same bytes at every rebuild.
 - The sign-off command's register check against the RTL (`rtl`) gave
   different results on the same RTL and nearly the same layout. Five runs
   on the frozen and the ECO layout took 2,722 to 3,344 s and proved all but
@@ -126,7 +135,9 @@ across a hierarchy does not apply.
   invariants stops after a fixed wall-clock time (30 minutes in signoff
   1.6d), so a slow run ends with a weaker pairing. Sign-off runs of this
   design are therefore made with `-j 8` (`THREADS=8`) on an otherwise idle
-  machine.
+  machine. Run 12's three runs of the check, with `-j 8`, passed in 2,928 s
+  (rebuilt frozen layout), 3,160 s (its release run, beside the ECO's
+  routing) and 2,881 s (the ECO's release run).
 - Any edit of `flow/settings.tcl` reruns every stage from the floorplan,
   because all stages read it.
 

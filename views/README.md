@@ -4,7 +4,9 @@ The LEF abstract, the Liberty timing models and the SDC of both modes are
 generated files. `flow/views.tcl` writes them from the final database, one
 corner a session, through `make views` for the frozen design and
 `make eco-views` for the kit-update ECO, and `make views-commit` and
-`make eco-views-commit` copy them here.
+`make eco-views-commit` copy them here. The SDC views leave out `write_sdc`'s
+date line and list each run of derate lines sorted, since `write_sdc` gives
+the derates of library cells in no fixed order.
 
 | Folder | Design | Database |
 |---|---|---|
