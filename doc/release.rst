@@ -16,11 +16,11 @@ with the SDC views written in a fixed order. ``make signoff`` builds and signs
 off the frozen design and then the ECO (``make signoff-frozen`` and
 ``make eco``).
 
-Release 1.0.1 is the commit that adds this note, which follows its sign-off
-runs. The runs are given in the following table. Both ran with
-``--release``, which allows no open item, on the build of run 12, and
-compared the figures with ``runs/signoff.csv``. The commits after 5269f7a
-change documents and the release report of ``scripts/release_views.py``
+Release 1.0.1 is commit 51755cc, which follows its sign-off runs. The runs
+are given in the following table. Both ran with ``--release``, which allows
+no open item, on the build of run 12, and compared the figures with
+``runs/signoff.csv``. The commits after 5269f7a change documents and the
+release report (``make release-views`` and ``scripts/release_views.py``)
 only.
 
 ===========  ===================================  ==========  ============================

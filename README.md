@@ -21,9 +21,8 @@ the released ECO (run 11) is [runs/r11_eco_routed.png](runs/r11_eco_routed.png).
 
 ## Status
 
-Release 1.0.1 is declared at the commit that adds this paragraph, which
-follows its release runs; its release note is
-[doc/release.rst](doc/release.rst). It hands off the late kit update's ECO of
+Release 1.0.1 is declared at `51755cc`, which follows its release runs; its
+release note is [doc/release.rst](doc/release.rst). It hands off the late kit update's ECO of
 the frozen layout, the design of release 1.0. For it both designs were
 rebuilt from an empty `build/` (run 12): `make signoff` at `84d6685` built
 and signed off the frozen design, and `make eco` built the ECO on it. Run 12
@@ -42,8 +41,8 @@ run 12:
 | frozen, `signoff/scd.toml` | `signoff run signoff/scd.toml --release -j 8` | `5269f7a` | `SIGNOFF PASS scd: 30 passed; not applicable: frozen, antenna, levels, faults` |
 
 Both release runs ran beside the project's lock (`lock` passed). The commits
-after `5269f7a` change documents and the release report of
-`scripts/release_views.py` only. Release 1.0 (`84d6685`) handed off the same
+after `5269f7a` change documents and the release report (`make release-views`
+and `scripts/release_views.py`) only. Release 1.0 (`84d6685`) handed off the same
 design from the builds of runs 09 and 11, whose release runs passed at
 `1b6b85f` (ECO) and `1b5eab3` (frozen); a rebuild at its commit fails
 `rebuilt`, as run 12 found. The figures below are those of runs 09 and 11,

@@ -11,7 +11,7 @@ the derates of library cells in no fixed order.
 | Folder | Design | Database |
 |---|---|---|
 | `frozen/` | frozen design | `build/scd/6_final.odb` |
-| `eco/` | kit-update ECO, the design handed off in release 1.0 | `build/scd/eco_final.odb` |
+| `eco/` | kit-update ECO, the design handed off in releases 1.0 and 1.0.1 | `build/scd/eco_final.odb` |
 
 Each folder holds `scd.lef`, `scd_SS.lib`, `scd_TT.lib`, `scd_FF.lib`,
 `scd_func.sdc` and `scd_shift.sdc`. The sign-off configurations compare them
