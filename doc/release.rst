@@ -62,7 +62,7 @@ and floorplan checks, hold margin, power report and the ECO margin trial).
 Release 1.0, at 84d6685, handed off the same design from the builds of runs 09
 and 11. Its release runs passed at 1b6b85f (ECO, ``SIGNOFF PASS scd_eco``: 32
 passed) and 1b5eab3 (frozen, ``SIGNOFF PASS scd``: 30 passed). A rebuild at
-its commit fails ``rebuilt`` on the SDC views, as run 12 found.
+its commit can fail ``rebuilt`` on the SDC views, as run 12's did.
 
 Hand-off views
 ==============

@@ -22,18 +22,18 @@ the released ECO (run 11) is [runs/r11_eco_routed.png](runs/r11_eco_routed.png).
 ## Status
 
 Release 1.0.1 is declared at `51755cc`, which follows its release runs; its
-release note is [doc/release.rst](doc/release.rst). It hands off the late kit update's ECO of
-the frozen layout, the design of release 1.0. For it both designs were
-rebuilt from an empty `build/` (run 12): `make signoff` at `84d6685` built
-and signed off the frozen design, and `make eco` built the ECO on it. Run 12
-wrote the same netlists, placements and routes as runs 09 and 11, the same
-SPEF and GDS apart from their write dates, and the same sign-off figures. Its
-first sign-off run of the frozen design failed `rebuilt` only, because
-`write_sdc` listed the SRAM derates in another order than the committed SDC
-views. `flow/views.tcl` now sorts them (`2368eef`), and the SDC views of both
-designs were committed again (`5269f7a`). Both configurations then passed the
-sign-off command with `--release`, which allows no open item, on the build of
-run 12:
+release note is [doc/release.rst](doc/release.rst). It hands off the late kit
+update's ECO of the frozen layout, the design of release 1.0. For it both
+designs were rebuilt from an empty `build/` (run 12): `make signoff` at
+`84d6685` built and signed off the frozen design, and `make eco` built the ECO
+on it. Run 12 wrote the same netlists, placements and routes as runs 09 and
+11, the same SPEF and GDS apart from their write dates, and the same sign-off
+figures. Its first sign-off run of the frozen design failed `rebuilt` only,
+because `write_sdc` listed the SRAM derates in another order than the
+committed SDC views. `flow/views.tcl` now sorts them (`2368eef`), and the SDC
+views of both designs were committed again (`5269f7a`). Both configurations
+then passed the sign-off command with `--release`, which allows no open item,
+on the build of run 12:
 
 | Design | Run | Commit | Verdict |
 |---|---|---|---|
@@ -42,10 +42,10 @@ run 12:
 
 Both release runs ran beside the project's lock (`lock` passed). The commits
 after `5269f7a` change documents and the release report (`make release-views`
-and `scripts/release_views.py`) only. Release 1.0 (`84d6685`) handed off the same
-design from the builds of runs 09 and 11, whose release runs passed at
-`1b6b85f` (ECO) and `1b5eab3` (frozen); a rebuild at its commit fails
-`rebuilt`, as run 12 found. The figures below are those of runs 09 and 11,
+and `scripts/release_views.py`) only. Release 1.0 (`84d6685`) handed off the
+same design from the builds of runs 09 and 11, whose release runs passed at
+`1b6b85f` (ECO) and `1b5eab3` (frozen); a rebuild at its commit can fail
+`rebuilt`, as run 12's did. The figures below are those of runs 09 and 11,
 which run 12 repeated. The RTL last changed at `593f784` (run 09), in register
 names only. The following table gives the targets against the measured
 figures, each with the run and commit that produced it.
@@ -91,10 +91,9 @@ for release 1.0 failed the register check against the RTL on the same layout
 [runs/signoff.csv](runs/signoff.csv) holds the figures of run 09 (`scd`) and
 run 11 (`scd_eco`), each written by `signoff run --record` in a run of its
 own; the release runs of run 12 compared their figures with it and found them
-equal. `signoff lock` in the
-project checkout passed (0 of 1 locked files missing or changed), and both
-release runs compared the lock too. The design is flat, so flat timing
-across a hierarchy does not apply.
+equal. `signoff lock` in the project checkout passed (0 of 1 locked files
+missing or changed), and both release runs compared the lock too. The design
+is flat, so flat timing across a hierarchy does not apply.
 
 ## Known weaknesses
 
