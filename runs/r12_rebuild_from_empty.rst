@@ -106,6 +106,13 @@ scan shift                         pass, all 16 chains of the ECO netlist
 power report, func                 50.3 mW at TT, 47.2 mW at SS
 =================================  ==========================================
 
+The clock report was seen to fail on two bad inputs in this build, both at
+SS. On the placed database, which has no clock tree, with the ECO's SPEF it
+read a mean arrival of 10,110.5 ps, the latest sink at 16,363.1 ps and a skew
+of 9,408.8 ps (``clock_report: 3 figure(s) over the limit at SS``). On the ECO
+database with ``CLOCK_SKEW_LIMIT=60`` it judged the skew of 74.7 ps ``OVER``.
+Both runs exited with status 1.
+
 Release 1.0.1 is declared on these runs. Not run here: ``make signoff`` at
 f357990 or later as one command. Its two parts ran as ``make signoff`` and
 ``make eco`` of 84d6685, with the views written again at 5269f7a.
