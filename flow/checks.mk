@@ -4,7 +4,7 @@
 # Included at the end of the Makefile, after flow/flow.mk. Each check fails
 # when its tool or its input is missing.
 
-.PHONY: check-4k check-xprop check-internal check-scan cell-report eco-trial bump-check hold-margin power-report
+.PHONY: check-4k check-xprop check-internal check-scan cell-report eco-trial bump-check hold-margin power-report breakdown
 
 VERILATOR   ?= verilator
 IVERILOG    ?= iverilog
@@ -187,3 +187,28 @@ power-report: $(POWER_DB)
 	    sed -n '/^Power report/,$$p' $(POWER_OUT)/$${mode}_$$corner.txt; \
 	    grep -h '^power_report:' $(POWER_OUT)/$${mode}_$$corner.txt; \
 	done; done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hold buffers by class, power by unit and clock-gate coverage
+# ----------------------------------------------------------------------------
+# One database with its views and the workload's activity. The tables of
+# runs/r13_causes.rst came from these reports.
+BREAKDOWN_DB       ?= $(SCD_BUILD)/6_final.odb
+BREAKDOWN_VIEWS    ?= $(VIEWS_DIR)
+BREAKDOWN_ACTIVITY ?= build/signoff/scd/activity/activity.tcl
+BREAKDOWN_OUT      ?= $(SCD_BUILD)/reports/breakdown
+
+breakdown: $(BREAKDOWN_DB)
+	@mkdir -p $(BREAKDOWN_OUT)
+	HOLD_DB=$(BREAKDOWN_DB) HOLD_SPEF=$(BREAKDOWN_VIEWS)/scd_FF.spef HOLD_CORNER=FF HOLD_OUT=$(BREAKDOWN_OUT)/hold_classes.txt \
+	    $(OPENROAD) -no_init -exit scripts/hold_classes.tcl > $(BREAKDOWN_OUT)/hold_classes.log 2>&1 \
+	    || (tail -5 $(BREAKDOWN_OUT)/hold_classes.log; exit 1)
+	POWER_DB=$(BREAKDOWN_DB) POWER_CORNER=TT POWER_SPEF=$(BREAKDOWN_VIEWS)/scd_TT.spef \
+	    POWER_ACTIVITY=$(BREAKDOWN_ACTIVITY) POWER_FLOPS=$(BREAKDOWN_OUT)/flops_TT.txt \
+	    $(OPENROAD) -no_init -exit scripts/power_units.tcl > $(BREAKDOWN_OUT)/power_units.txt 2>&1 \
+	    || (tail -5 $(BREAKDOWN_OUT)/power_units.txt; exit 1)
+	GATING_DB=$(BREAKDOWN_DB) GATING_ACTIVITY=$(BREAKDOWN_ACTIVITY) GATING_FLOPS=$(BREAKDOWN_OUT)/flops_TT.txt \
+	    $(OPENROAD) -no_init -exit scripts/gating_coverage.tcl > $(BREAKDOWN_OUT)/gating.txt 2>&1 \
+	    || (tail -5 $(BREAKDOWN_OUT)/gating.txt; exit 1)
+	@sed -n '/^Hold buffers by class/,/^Classes/p' $(BREAKDOWN_OUT)/hold_classes.txt
+	@grep -A4 '^Units by group' $(BREAKDOWN_OUT)/power_units.txt
