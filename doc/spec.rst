@@ -318,7 +318,10 @@ The macros are single-port. A read puts the word on ``rd_out`` after the edge
 that samples ``ce_in`` = 1 with ``we_in`` = 0. A write leaves ``rd_out``
 unchanged, and ``ce_in`` = 0 holds it. Each wrapper drives each macro input from
 a flop and registers ``rd_out`` before any logic. Data requested in cycle t is
-in the output flop at t+2. The project simulates its own model of each macro,
+in the output flop at t+2. The request flops of address, data and ``we_in``
+load only in a cycle with ``ce`` = 1, and the output flop only in the cycle
+after a read, so both groups are clock-gated. Between loads they hold values
+that the macro ignores (``ce_in`` = 0) or that equal ``rd_out``. The project simulates its own model of each macro,
 because the kit's models are empty (64 x 256) or OR the write data. The address
 maps are given in the following table.
 
@@ -786,6 +789,15 @@ buffer, the register file and the match-error FIFO. Each group's enable is its
 activity (a bank counting or flushing, a block or region result in work, a
 packet load or a beat taken, an access or counter event, a push or pop) ORed
 with its unit's ``rst_q``.
+
+Each SRAM wrapper has two more gates. Their enables need no reset term,
+because no flop behind them has a reset. Its request gate opens on the wrapper's ``ce`` and clocks
+the address, write data and ``we`` flops. Its read gate opens on ``read_q``,
+a flop that takes ``ce_q`` AND NOT ``we_q``, and clocks the output flops in
+the cycle after each read. ``ce_q`` and ``read_q`` run on the free clock. On
+the workload ``ce`` is high in 23% of cycles at the accumulator memories, 12%
+at the histogram memories and 0.7% at the record memories, against 2.65 mW of
+clock-pin power in the 2,232 wrapper flops of release 1.0.1 at TT.
 
 Floorplan
 =========

@@ -337,21 +337,23 @@ module scd #(
   );
 
   scd_sram_acc u_acc_sram0 (
-    .clk   (clk),
-    .ce    (acc_ram0_ce),
-    .we    (acc_ram0_we),
-    .addr  (acc_ram0_addr),
-    .wdata (acc_ram0_wdata),
-    .rdata (acc_ram0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (acc_ram0_ce),
+    .we      (acc_ram0_we),
+    .addr    (acc_ram0_addr),
+    .wdata   (acc_ram0_wdata),
+    .rdata   (acc_ram0_rdata)
   );
 
   scd_sram_acc u_acc_sram1 (
-    .clk   (clk),
-    .ce    (acc_ram1_ce),
-    .we    (acc_ram1_we),
-    .addr  (acc_ram1_addr),
-    .wdata (acc_ram1_wdata),
-    .rdata (acc_ram1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (acc_ram1_ce),
+    .we      (acc_ram1_we),
+    .addr    (acc_ram1_addr),
+    .wdata   (acc_ram1_wdata),
+    .rdata   (acc_ram1_rdata)
   );
 
   // ==========================================================================
@@ -398,39 +400,43 @@ module scd #(
   );
 
   scd_sram_hist u_hist_sram0 (
-    .clk   (clk),
-    .ce    (hist_ram0_ce),
-    .we    (hist_ram0_we),
-    .addr  (hist_ram0_addr),
-    .wdata (hist_ram0_wdata),
-    .rdata (hist_ram0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (hist_ram0_ce),
+    .we      (hist_ram0_we),
+    .addr    (hist_ram0_addr),
+    .wdata   (hist_ram0_wdata),
+    .rdata   (hist_ram0_rdata)
   );
 
   scd_sram_hist u_hist_sram1 (
-    .clk   (clk),
-    .ce    (hist_ram1_ce),
-    .we    (hist_ram1_we),
-    .addr  (hist_ram1_addr),
-    .wdata (hist_ram1_wdata),
-    .rdata (hist_ram1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (hist_ram1_ce),
+    .we      (hist_ram1_we),
+    .addr    (hist_ram1_addr),
+    .wdata   (hist_ram1_wdata),
+    .rdata   (hist_ram1_rdata)
   );
 
   scd_sram_hist u_hist_sram2 (
-    .clk   (clk),
-    .ce    (hist_ram2_ce),
-    .we    (hist_ram2_we),
-    .addr  (hist_ram2_addr),
-    .wdata (hist_ram2_wdata),
-    .rdata (hist_ram2_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (hist_ram2_ce),
+    .we      (hist_ram2_we),
+    .addr    (hist_ram2_addr),
+    .wdata   (hist_ram2_wdata),
+    .rdata   (hist_ram2_rdata)
   );
 
   scd_sram_hist u_hist_sram3 (
-    .clk   (clk),
-    .ce    (hist_ram3_ce),
-    .we    (hist_ram3_we),
-    .addr  (hist_ram3_addr),
-    .wdata (hist_ram3_wdata),
-    .rdata (hist_ram3_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (hist_ram3_ce),
+    .we      (hist_ram3_we),
+    .addr    (hist_ram3_addr),
+    .wdata   (hist_ram3_wdata),
+    .rdata   (hist_ram3_rdata)
   );
 
   // ==========================================================================
@@ -494,39 +500,43 @@ module scd #(
   );
 
   scd_sram_rec u_rec_sram0 (
-    .clk   (clk),
-    .ce    (rec0_ce),
-    .we    (rec0_we),
-    .addr  (rec0_addr),
-    .wdata (rec0_wdata),
-    .rdata (rec0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rec0_ce),
+    .we      (rec0_we),
+    .addr    (rec0_addr),
+    .wdata   (rec0_wdata),
+    .rdata   (rec0_rdata)
   );
 
   scd_sram_rec u_rec_sram1 (
-    .clk   (clk),
-    .ce    (rec1_ce),
-    .we    (rec1_we),
-    .addr  (rec1_addr),
-    .wdata (rec1_wdata),
-    .rdata (rec1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rec1_ce),
+    .we      (rec1_we),
+    .addr    (rec1_addr),
+    .wdata   (rec1_wdata),
+    .rdata   (rec1_rdata)
   );
 
   scd_sram_rec u_rec_sram2 (
-    .clk   (clk),
-    .ce    (rec2_ce),
-    .we    (rec2_we),
-    .addr  (rec2_addr),
-    .wdata (rec2_wdata),
-    .rdata (rec2_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rec2_ce),
+    .we      (rec2_we),
+    .addr    (rec2_addr),
+    .wdata   (rec2_wdata),
+    .rdata   (rec2_rdata)
   );
 
   scd_sram_rec u_rec_sram3 (
-    .clk   (clk),
-    .ce    (rec3_ce),
-    .we    (rec3_we),
-    .addr  (rec3_addr),
-    .wdata (rec3_wdata),
-    .rdata (rec3_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rec3_ce),
+    .we      (rec3_we),
+    .addr    (rec3_addr),
+    .wdata   (rec3_wdata),
+    .rdata   (rec3_rdata)
   );
 
   scd_me u_me (

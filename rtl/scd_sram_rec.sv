@@ -3,6 +3,7 @@
 // ============================================================================
 module scd_sram_rec (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -12,14 +13,39 @@ module scd_sram_rec (
 
   logic         ce_q;
   logic         we_q;
+  logic         read_q;
+  logic         request_clk;
+  logic         read_clk;
   logic [7:0]   addr_q;
   logic [127:0] wdata_q;
   logic [127:0] rdata_q;
   logic [127:0] macro_rdata;
 
+  // Clock gates
+  // The macro ignores its request pins while ce_q is low, and rd_out moves
+  // only on the edge of a read, so each group is clocked only when it takes
+  // a new value.
+  scd_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  scd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   // Macro inputs
   always_ff @(posedge clk) begin
-    ce_q    <= ce;
+    ce_q   <= ce;
+    read_q <= ce_q & ~we_q;
+  end
+
+  always_ff @(posedge request_clk) begin
     we_q    <= we;
     addr_q  <= addr;
     wdata_q <= wdata;
@@ -35,7 +61,7 @@ module scd_sram_rec (
   );
 
   // Macro output
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rdata_q <= macro_rdata;
   end
 
