@@ -23,6 +23,10 @@ module internal_tb;
   localparam int          REGIONS        = 16;
   localparam int          DIVISIONS      = 3;
 
+  // The second frame has a reference, so it runs the distance reads and
+  // flushes into the other histogram macro pair.
+  localparam int          FRAMES         = 2;
+
   localparam logic [7:0]  REG_GEOMETRY   = 8'h02;
 
   // detector phases and region pass steps of the RTL
@@ -37,8 +41,10 @@ module internal_tb;
   localparam int          GATE_OPEN_MAX  = 4;
   localparam int          IDLE_TAIL      = 2000;
 
+  localparam int          SRAMS          = 10;
+
   localparam int          ACK_TIMEOUT    = 50;
-  localparam real         TIMEOUT_NS     = 100_000.0;
+  localparam real         TIMEOUT_NS     = 200_000.0;
   localparam int          MAX_REPORTS    = 10;
 
   // ==========================================================================
@@ -151,6 +157,10 @@ module internal_tb;
   int     negative_gains;
   int     negative_offsets;
 
+  logic   read_expected [SRAMS];
+  longint read_cycles   [SRAMS];
+  longint read_fewest;
+
   function automatic void error(string message);
     errors++;
     if (errors <= MAX_REPORTS) begin
@@ -168,7 +178,7 @@ module internal_tb;
       open_run = 0;
     end else begin
       idle_cycles++;
-      if (packets > 0) begin
+      if (packets == FRAMES) begin
         idle_after_packet++;
       end
       if (dut.u_det.gate_enable !== 1'b0) begin
@@ -237,6 +247,48 @@ module internal_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // SRAM wrapper clock gates
+  // ==========================================================================
+  // The read gate opens for the cycle after a read request and the request
+  // gate follows ce. A gate held open changes no output, so only these checks
+  // see it.
+  function automatic void check_sram_gates(int index, string name, logic ce, logic ce_q,
+                                           logic we_q, logic read_enable, logic request_enable);
+    if (core_live) begin
+      if (read_enable !== read_expected[index]) begin
+        error($sformatf("%s: read gate enable %b, read request %b the cycle before",
+                        name, read_enable, read_expected[index]));
+      end
+      if (request_enable !== ce) begin
+        error($sformatf("%s: request gate enable %b, ce %b", name, request_enable, ce));
+      end
+      if (read_enable === 1'b1) begin
+        read_cycles[index]++;
+      end
+    end
+    read_expected[index] = ce_q & ~we_q;
+  endfunction
+
+  `define CHECK_SRAM_GATES(INDEX, NAME) \
+    always @(negedge clk) begin \
+      check_sram_gates(INDEX, `"NAME`", dut.NAME.ce, dut.NAME.ce_q, dut.NAME.we_q, \
+                       dut.NAME.u_read_gate.enable, dut.NAME.u_request_gate.enable); \
+    end
+
+  `CHECK_SRAM_GATES(0, u_acc_sram0)
+  `CHECK_SRAM_GATES(1, u_acc_sram1)
+  `CHECK_SRAM_GATES(2, u_hist_sram0)
+  `CHECK_SRAM_GATES(3, u_hist_sram1)
+  `CHECK_SRAM_GATES(4, u_hist_sram2)
+  `CHECK_SRAM_GATES(5, u_hist_sram3)
+  `CHECK_SRAM_GATES(6, u_rec_sram0)
+  `CHECK_SRAM_GATES(7, u_rec_sram1)
+  `CHECK_SRAM_GATES(8, u_rec_sram2)
+  `CHECK_SRAM_GATES(9, u_rec_sram3)
+
+  `undef CHECK_SRAM_GATES
 
   // ==========================================================================
   // Resets
@@ -366,15 +418,25 @@ module internal_tb;
   end
 
   task automatic finish_run();
-    $display("detector idle %0d cycles (%0d after the packet), gate open at most %0d in a row",
+    read_fewest = read_cycles[0];
+    foreach (read_cycles[index]) begin
+      if (read_cycles[index] < read_fewest) begin
+        read_fewest = read_cycles[index];
+      end
+    end
+    $display("detector idle %0d cycles (%0d after the last packet), gate open at most %0d in a row",
              idle_cycles, idle_after_packet, open_longest);
     $display("%0d divisions checked, %0d regions' signs checked (%0d negative gains, %0d negative offsets)",
              divisions, regions, negative_gains, negative_offsets);
+    $display("%0d SRAM wrappers' gate enables checked, each read gate open at least %0d cycles",
+             SRAMS, read_fewest);
     $display("%0d packets received, %0d errors", packets, errors);
-    if (errors == 0 && packets == 1 && divisions == DIVISIONS && regions == REGIONS
+    if (errors == 0 && packets == FRAMES
+        && divisions == FRAMES * DIVISIONS && regions == FRAMES * REGIONS
         && idle_after_packet >= IDLE_TAIL
-        && negative_gains > 0 && negative_gains < REGIONS
-        && negative_offsets > 0 && negative_offsets < REGIONS) begin
+        && negative_gains > 0 && negative_gains < FRAMES * REGIONS
+        && negative_offsets > 0 && negative_offsets < FRAMES * REGIONS
+        && read_fewest > 0) begin
       $display("INTERNAL PASS");
     end else begin
       $display("INTERNAL FAIL");
@@ -401,6 +463,10 @@ module internal_tb;
     regions           = 0;
     negative_gains    = 0;
     negative_offsets  = 0;
+    foreach (read_cycles[index]) begin
+      read_expected[index] = 1'b0;
+      read_cycles[index]   = 0;
+    end
 
     // idle inputs, both resets asserted
     rst_n     = 1'b0;
@@ -430,13 +496,16 @@ module internal_tb;
     join
     reg_write(REG_GEOMETRY, GEOMETRY);
 
-    // one frame, then the idle tail
-    fork
-      send_frame();
-      send_match_errors();
-      wait (packets == 1);
-    join
-    $display("%0t: packet received", $realtime);
+    // one frame per packet, then the idle tail
+    for (int frame = 1; frame <= FRAMES; frame++) begin
+      sof_sent = 1'b0;
+      fork
+        send_frame();
+        send_match_errors();
+        wait (packets == frame);
+      join
+      $display("%0t: packet %0d received", $realtime, frame);
+    end
     repeat (IDLE_TAIL + 100) @(negedge clk);
     finish_run();
   end
