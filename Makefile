@@ -104,7 +104,7 @@ signoff-frozen: gds views
 	@status=0; \
 	$(MAKE) bump-check || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/scd || status=1; \
-	$(MAKE) check-scan SCAN_DB=$(FINAL_DB) SCAN_DIR=build/check_scan_final || status=1; \
+	$(MAKE) check-scan SCAN_DB=$(FINAL_DB) SCAN_DIR=build/check_scan_final SCAN_REPORT=$(SCD_BUILD)/reports/scan_chains_cts.txt || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-internal || status=1; \
 	$(MAKE) cell-report CELL_DB=$(FINAL_DB) || status=1; \

@@ -218,6 +218,145 @@ for {set round 0} {$round < 4} {incr round} {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Late gated branches
+# ----------------------------------------------------------------------------
+# The builder gives some small branches one buffer level more than their
+# neighbours, so they are clocked 25 ps after the ungated registers (the
+# u_regs gates of cut, flash and counter 3 in run 12). Such a gate takes its
+# clock from the input of the buffer that drives it, one level a round, and
+# keeps the move only where it brings the branch nearer the ungated mean.
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set reference [mean_late_arrival $ungated]
+    set raised    0
+    foreach gate $gates {
+        set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
+        if {![llength $sinks]} {
+            continue
+        }
+        set late [expr {[mean_late_arrival $sinks] - $reference}]
+        set clock_pin [$gate findITerm CLK]
+        set net       [$clock_pin getNet]
+        set driver    [driver_of $net]
+        if {$late <= $clock_branch_tolerance || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect [[$driver findITerm A] getNet]
+        estimate_parasitics -placement
+        set after [expr {[mean_late_arrival $sinks] - [mean_late_arrival $ungated]}]
+        if {abs($after) < abs($late)} {
+            puts [format "Raised %-36s %5.1f ps late, now %5.1f ps" [$gate getName] $late $after]
+            incr raised
+        } else {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+    }
+    if {!$raised} {
+        break
+    }
+}
+
+# A buffer left without a load goes, with its net.
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match clknet* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            puts "Removed [$inst getName], which drives nothing"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Early sinks
+# ----------------------------------------------------------------------------
+# A few registers hang alone on a buffer of an upper level and are clocked
+# 30 ps and more ahead of the rest (u_fit/o_q[7] and five ungated flops in
+# run 12). Each register that far ahead of the ungated mean moves to the
+# nearest leaf net of its own branch whose sinks are within the tolerance.
+proc domain_leaves {net} {
+    set leaves [dict create]
+    set nets   [list $net]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+                dict lappend leaves [$net getName] $iterm
+            }
+        }
+    }
+    return $leaves
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+set clock_sink_tolerance 20
+
+estimate_parasitics -placement
+set reference [mean_late_arrival $ungated]
+set domains   [list [[$block findBTerm clk] getNet]]
+foreach gate $gates {
+    lappend domains [[$gate findITerm GCLK] getNet]
+}
+set moved 0
+foreach domain $domains {
+    set leaves [domain_leaves $domain]
+    set fitting {}
+    set early   {}
+    dict for {name iterms} $leaves {
+        set arrivals [lmap iterm $iterms {pin_arrival $iterm}]
+        set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {abs($mean - $reference) <= $clock_branch_tolerance && [llength $iterms] < $clock_cluster_size} {
+            lappend fitting [$block findNet $name]
+        }
+        foreach iterm $iterms arrival $arrivals {
+            if {$reference - $arrival > $clock_sink_tolerance} {
+                lappend early $iterm
+            }
+        }
+    }
+    foreach iterm $early {
+        lassign [centre [[$iterm getInst] getBBox]] sink_x sink_y
+        set nearest ""
+        foreach leaf $fitting {
+            lassign [centre [[driver_of $leaf] getBBox]] x y
+            set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best    $distance
+            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $nearest
+        puts [format "Moved %-44s from %s to %s" [[$iterm getInst] getName] [$old getName] [$nearest getName]]
+        incr moved
+        set driver [driver_of $old]
+        if {[llength [$old getITerms]] == 1 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old
+        }
+    }
+}
+puts "Moved $moved early sinks"
+
+# ----------------------------------------------------------------------------
 # Mean arrival
 # ----------------------------------------------------------------------------
 # The size of the first root buffer at the clk port sets the mean arrival at
@@ -258,13 +397,20 @@ puts $report [format "  %-34s %10.1f ps" "setup WNS at SS" [sta::worst_slack -ma
 puts $report [format "  %-34s %10.1f ps" "hold WNS at FF" [sta::worst_slack -min -corner ff]]
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Hold buffers may not take a path below the setup margin. Without it, hold
 # repair put a 121 ps delay cell on the worst setup path and took setup
 # from +80 to +25 ps.
+source flow/hold_repair.tcl
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold_by_class $hold_margin $scan_hold_margin -setup_margin $setup_margin
 
 detailed_placement
 check_placement -verbose

@@ -58,7 +58,7 @@ $(eval $(call content_stamp,eco_swap,$(FROZEN_DB) flow/eco_swap.tcl $(ECO_TCL) $
 $(SCD_BUILD)/eco_1_swap.odb: $(SCD_BUILD)/eco_swap.sha1 | $(SCD_BUILD)/eco_start.ok
 	$(call run_stage,flow/eco_swap.tcl,eco_1_swap)
 
-$(eval $(call content_stamp,eco_repair,$(SCD_BUILD)/eco_1_swap.odb flow/eco_repair.tcl $(ECO_TCL) $(KIT_FILES) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
+$(eval $(call content_stamp,eco_repair,$(SCD_BUILD)/eco_1_swap.odb flow/eco_repair.tcl flow/hold_repair.tcl $(ECO_TCL) $(KIT_FILES) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
 
 $(SCD_BUILD)/eco_2_repair.odb $(SCD_BUILD)/eco_3_route.odb &: $(SCD_BUILD)/eco_repair.sha1
 	$(call run_stage,flow/eco_repair.tcl,eco_3_route)
@@ -114,7 +114,7 @@ eco: eco-build
 	$(MAKE) eco-check || status=1; \
 	$(MAKE) cell-report CELL_DB=$(ECO_DB) CELL_OUT=$(SCD_BUILD)/reports/eco_cells.txt || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(ECO_DB) CLOCK_VIEWS=$(ECO_VIEWS) CLOCK_OUT=$(SCD_BUILD)/reports/eco_clock || status=1; \
-	$(MAKE) check-scan SCAN_DB=$(ECO_DB) SCAN_DIR=build/check_scan_eco || status=1; \
+	$(MAKE) check-scan SCAN_DB=$(ECO_DB) SCAN_DIR=build/check_scan_eco SCAN_REPORT=$(SCD_BUILD)/reports/scan_chains_cts.txt || status=1; \
 	$(MAKE) power-report POWER_DB=$(ECO_DB) POWER_VIEWS=$(ECO_VIEWS) POWER_ACTIVITY=build/signoff/scd_eco/activity/activity.tcl \
 	    POWER_OUT=$(SCD_BUILD)/reports/eco_power || status=1; \
 	if [ $$status -ne 0 ]; then echo "make eco: some checks failed, see above"; fi; \

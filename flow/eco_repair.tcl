@@ -2,6 +2,7 @@
 # eco_repair.tcl: repair and incremental route under the kit update
 # ============================================================================
 source flow/eco_load.tcl
+source flow/hold_repair.tcl
 
 read_stage eco_1_swap.odb
 
@@ -15,6 +16,7 @@ set block [ord::get_db_block]
 # at FF, read on the run 08 layout.
 set eco_setup_margin 20
 set eco_hold_margin  16
+set eco_scan_hold_margin 12
 set hold_setup_guard 10
 
 # ----------------------------------------------------------------------------
@@ -68,7 +70,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_guard \
+repair_hold_by_class $eco_hold_margin $eco_scan_hold_margin -setup_margin $hold_setup_guard \
     -skip_pin_swap -skip_buffer_removal
 
 # Cells that kept their master stay where they are, so only new and resized

@@ -135,7 +135,7 @@ $(eval $(call content_stamp,global_place,$(SCD_BUILD)/4_scan.odb flow/global_pla
 $(SCD_BUILD)/5_1_global.odb: $(SCD_BUILD)/global_place.sha1
 	$(call run_stage,flow/global_place.tcl,5_1_global)
 
-$(eval $(call content_stamp,scan_stitch,$(SCD_BUILD)/5_1_global.odb flow/scan_stitch.tcl $(STAGE_TCL)))
+$(eval $(call content_stamp,scan_stitch,$(SCD_BUILD)/5_1_global.odb flow/scan_stitch.tcl flow/scan_chains.tcl $(STAGE_TCL)))
 
 $(SCD_BUILD)/5_2_stitch.odb: $(SCD_BUILD)/scan_stitch.sha1
 	$(call run_stage,flow/scan_stitch.tcl,5_2_stitch)
@@ -148,12 +148,12 @@ $(SCD_BUILD)/5_place.odb: $(SCD_BUILD)/place.sha1
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
-$(eval $(call content_stamp,cts,$(SCD_BUILD)/5_place.odb flow/cts.tcl $(STAGE_TCL) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
+$(eval $(call content_stamp,cts,$(SCD_BUILD)/5_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/scan_chains.tcl flow/hold_repair.tcl $(STAGE_TCL) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
 
 $(SCD_BUILD)/6_cts.odb: $(SCD_BUILD)/cts.sha1
 	$(call run_stage,flow/cts.tcl,6_cts)
 
-$(eval $(call content_stamp,global_route,$(SCD_BUILD)/6_cts.odb flow/global_route.tcl $(STAGE_TCL) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
+$(eval $(call content_stamp,global_route,$(SCD_BUILD)/6_cts.odb flow/global_route.tcl flow/hold_repair.tcl $(STAGE_TCL) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
 
 $(SCD_BUILD)/7_1_global.odb: $(SCD_BUILD)/global_route.sha1
 	$(call run_stage,flow/global_route.tcl,7_1_global)
@@ -168,7 +168,7 @@ $(SCD_BUILD)/7_route.odb: $(SCD_BUILD)/route.sha1
 # ----------------------------------------------------------------------------
 # Setup and hold are repaired on extracted parasitics, and new and resized
 # cells are legalized and routed again.
-$(eval $(call content_stamp,route_repair,$(SCD_BUILD)/7_route.odb flow/route_repair.tcl $(STAGE_TCL) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
+$(eval $(call content_stamp,route_repair,$(SCD_BUILD)/7_route.odb flow/route_repair.tcl flow/hold_repair.tcl $(STAGE_TCL) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
 
 $(SCD_BUILD)/7_repair.odb: $(SCD_BUILD)/route_repair.sha1
 	$(call run_stage,flow/route_repair.tcl,7_repair)

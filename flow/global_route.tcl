@@ -2,6 +2,7 @@
 # global_route.tcl: global routing and repair on its parasitics
 # ============================================================================
 source flow/load.tcl
+source flow/hold_repair.tcl
 
 read_stage 6_cts.odb
 set ::clock_tree_built 1
@@ -48,7 +49,7 @@ slack_lines $report "Before repair"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold_by_class $hold_margin $scan_hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental {*}$resistance \
     -congestion_report_file $build_dir/reports/congestion_repair.rpt

@@ -2,6 +2,7 @@
 # route_repair.tcl: setup and hold repair on the routed database
 # ============================================================================
 source flow/load.tcl
+source flow/hold_repair.tcl
 
 read_stage 7_route.odb
 
@@ -15,6 +16,7 @@ set block [ord::get_db_block]
 # above the frozen setup target and the 10 ps hold margin to leave both.
 set repair_setup_margin 88
 set repair_hold_margin  16
+set repair_scan_hold_margin 12
 set hold_setup_guard    [expr {$frozen_setup_target + 3}]
 
 # ----------------------------------------------------------------------------
@@ -55,7 +57,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $hold_setup_guard \
+repair_hold_by_class $repair_hold_margin $repair_scan_hold_margin -setup_margin $hold_setup_guard \
     -skip_pin_swap -skip_buffer_removal
 
 # Cells that kept their master stay where they are, so only new and resized

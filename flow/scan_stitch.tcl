@@ -14,32 +14,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Clock of each scan flop
 # ----------------------------------------------------------------------------
-# Followed back through clock gates, buffers and inverters to a clock port.
-proc clock_port {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        switch -regexp -- [[$driver getMaster] getName] {
-            {^ICG}         { set net [[$driver findITerm CLK] getNet] }
-            {^(BUF|HB|INV)} { set net [[$driver findITerm A] getNet] }
-            default        { return "" }
-        }
-    }
-    return ""
-}
+source flow/scan_chains.tcl
 
 set flops [dict create clk {} reg_clk {}]
 foreach inst [$block getInsts] {
@@ -81,42 +56,6 @@ for {set chain 0} {$chain < $register_chains} {incr chain} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-proc output_net {inst} {
-    set iterm [$inst findITerm QN]
-    set net   [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "[$inst getName]_scan_qn"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# Removes the cells that tied a scan output low once they drive nothing.
-proc remove_unloaded {net} {
-    if {[llength [$net getBTerms]]} {
-        return
-    }
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            return
-        }
-        lappend drivers [$iterm getInst]
-    }
-    foreach inst $drivers {
-        set inputs [lmap iterm [$inst getITerms] {
-            expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"}
-        }]
-        odb::dbInst_destroy $inst
-        foreach input $inputs {
-            if {$input ne "NULL"} {
-                remove_unloaded $input
-            }
-        }
-    }
-    odb::dbNet_destroy $net
-}
-
 set report [open $build_dir/reports/scan_chains.txt w]
 set index 0
 foreach chain $chains {
