@@ -93,6 +93,10 @@ include flow/eco.mk
 # fails at the end where one failed.
 FINAL_DB := $(SCD_BUILD)/6_final.odb
 
+# Release 1.1 holds the clock skew at SS to 60 ps, below the specification's
+# 80 ps, in both designs.
+RELEASE_SKEW_LIMIT := 60
+
 signoff:
 	@status=0; \
 	$(MAKE) signoff-frozen || status=1; \
@@ -108,10 +112,11 @@ signoff-frozen: gds views
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-internal || status=1; \
 	$(MAKE) cell-report CELL_DB=$(FINAL_DB) || status=1; \
-	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-report CLOCK_SKEW_LIMIT=$(RELEASE_SKEW_LIMIT) || status=1; \
 	$(MAKE) floorplan-check CHECK_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) hold-margin || status=1; \
 	$(MAKE) power-report || status=1; \
+	$(MAKE) breakdown || status=1; \
 	$(MAKE) eco-trial || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff-frozen: some checks failed, see above"; fi; \
 	exit $$status

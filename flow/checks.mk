@@ -192,23 +192,32 @@ power-report: $(POWER_DB)
 # Hold buffers by class, power by unit and clock-gate coverage
 # ----------------------------------------------------------------------------
 # One database with its views and the workload's activity. The tables of
-# runs/r13_causes.rst came from these reports.
-BREAKDOWN_DB       ?= $(SCD_BUILD)/6_final.odb
-BREAKDOWN_VIEWS    ?= $(VIEWS_DIR)
-BREAKDOWN_ACTIVITY ?= build/signoff/scd/activity/activity.tcl
-BREAKDOWN_OUT      ?= $(SCD_BUILD)/reports/breakdown
+# runs/r13_causes.rst came from these reports. Release 1.1 limits the hold
+# buffers of the frozen design (all, and those on the scan chains) and the
+# standard-cell power in func at TT. All three reports run, and the target
+# fails at the end where one failed.
+BREAKDOWN_DB          ?= $(SCD_BUILD)/6_final.odb
+BREAKDOWN_VIEWS       ?= $(VIEWS_DIR)
+BREAKDOWN_ACTIVITY    ?= build/signoff/scd/activity/activity.tcl
+BREAKDOWN_OUT         ?= $(SCD_BUILD)/reports/breakdown
+BREAKDOWN_HOLD_LIMIT  ?= 4000
+BREAKDOWN_SCAN_LIMIT  ?= 2000
+BREAKDOWN_POWER_LIMIT ?= 19.5
 
 breakdown: $(BREAKDOWN_DB)
 	@mkdir -p $(BREAKDOWN_OUT)
+	@status=0; \
 	HOLD_DB=$(BREAKDOWN_DB) HOLD_SPEF=$(BREAKDOWN_VIEWS)/scd_FF.spef HOLD_CORNER=FF HOLD_OUT=$(BREAKDOWN_OUT)/hold_classes.txt \
-	    $(OPENROAD) -no_init -exit scripts/hold_classes.tcl > $(BREAKDOWN_OUT)/hold_classes.log 2>&1 \
-	    || (tail -5 $(BREAKDOWN_OUT)/hold_classes.log; exit 1)
+	    HOLD_LIMIT=$(BREAKDOWN_HOLD_LIMIT) HOLD_SCAN_LIMIT=$(BREAKDOWN_SCAN_LIMIT) \
+	    $(OPENROAD) -no_init -exit scripts/hold_classes.tcl > $(BREAKDOWN_OUT)/hold_classes.log 2>&1 || status=1; \
+	sed -n '/^Hold buffers by class/,/^Classes/p' $(BREAKDOWN_OUT)/hold_classes.txt; \
+	grep -h '^hold_classes:' $(BREAKDOWN_OUT)/hold_classes.log; \
 	POWER_DB=$(BREAKDOWN_DB) POWER_CORNER=TT POWER_SPEF=$(BREAKDOWN_VIEWS)/scd_TT.spef \
-	    POWER_ACTIVITY=$(BREAKDOWN_ACTIVITY) POWER_FLOPS=$(BREAKDOWN_OUT)/flops_TT.txt \
-	    $(OPENROAD) -no_init -exit scripts/power_units.tcl > $(BREAKDOWN_OUT)/power_units.txt 2>&1 \
-	    || (tail -5 $(BREAKDOWN_OUT)/power_units.txt; exit 1)
+	    POWER_ACTIVITY=$(BREAKDOWN_ACTIVITY) POWER_FLOPS=$(BREAKDOWN_OUT)/flops_TT.txt POWER_CELL_LIMIT_MW=$(BREAKDOWN_POWER_LIMIT) \
+	    $(OPENROAD) -no_init -exit scripts/power_units.tcl > $(BREAKDOWN_OUT)/power_units.txt 2>&1 || status=1; \
+	sed -n '/^Groups, summed/,/^$$/p' $(BREAKDOWN_OUT)/power_units.txt; \
+	grep -h '^power_units:' $(BREAKDOWN_OUT)/power_units.txt; \
 	GATING_DB=$(BREAKDOWN_DB) GATING_ACTIVITY=$(BREAKDOWN_ACTIVITY) GATING_FLOPS=$(BREAKDOWN_OUT)/flops_TT.txt \
-	    $(OPENROAD) -no_init -exit scripts/gating_coverage.tcl > $(BREAKDOWN_OUT)/gating.txt 2>&1 \
-	    || (tail -5 $(BREAKDOWN_OUT)/gating.txt; exit 1)
-	@sed -n '/^Hold buffers by class/,/^Classes/p' $(BREAKDOWN_OUT)/hold_classes.txt
-	@grep -A4 '^Units by group' $(BREAKDOWN_OUT)/power_units.txt
+	    $(OPENROAD) -no_init -exit scripts/gating_coverage.tcl > $(BREAKDOWN_OUT)/gating.txt 2>&1 || status=1; \
+	grep -h '^gating_coverage:\|gated flops\|ungated flops' $(BREAKDOWN_OUT)/gating.txt; \
+	exit $$status

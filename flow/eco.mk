@@ -113,10 +113,13 @@ eco: eco-build
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/scd_eco || status=1; \
 	$(MAKE) eco-check || status=1; \
 	$(MAKE) cell-report CELL_DB=$(ECO_DB) CELL_OUT=$(SCD_BUILD)/reports/eco_cells.txt || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(ECO_DB) CLOCK_VIEWS=$(ECO_VIEWS) CLOCK_OUT=$(SCD_BUILD)/reports/eco_clock || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(ECO_DB) CLOCK_VIEWS=$(ECO_VIEWS) CLOCK_OUT=$(SCD_BUILD)/reports/eco_clock \
+	    CLOCK_SKEW_LIMIT=$(RELEASE_SKEW_LIMIT) || status=1; \
 	$(MAKE) check-scan SCAN_DB=$(ECO_DB) SCAN_DIR=build/check_scan_eco SCAN_REPORT=$(SCD_BUILD)/reports/scan_chains_cts.txt || status=1; \
 	$(MAKE) power-report POWER_DB=$(ECO_DB) POWER_VIEWS=$(ECO_VIEWS) POWER_ACTIVITY=build/signoff/scd_eco/activity/activity.tcl \
 	    POWER_OUT=$(SCD_BUILD)/reports/eco_power || status=1; \
+	$(MAKE) breakdown BREAKDOWN_DB=$(ECO_DB) BREAKDOWN_VIEWS=$(ECO_VIEWS) BREAKDOWN_ACTIVITY=build/signoff/scd_eco/activity/activity.tcl \
+	    BREAKDOWN_OUT=$(SCD_BUILD)/reports/eco_breakdown BREAKDOWN_HOLD_LIMIT= BREAKDOWN_SCAN_LIMIT= BREAKDOWN_POWER_LIMIT=19.8 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make eco: some checks failed, see above"; fi; \
 	exit $$status
 

@@ -8,7 +8,8 @@
 # The functional mode is timed as the flow times it, with scan_en and
 # scan_mode left free, so that the shift paths keep their hold checks.
 # HOLD_DETAIL names an optional table of every repaired endpoint. The exit
-# status is 2 where the report cannot be made.
+# status is 1 where a count is over HOLD_LIMIT or HOLD_SCAN_LIMIT, and 2 where
+# the report cannot be made.
 source flow/settings.tcl
 
 proc setting {name default} {
@@ -28,6 +29,8 @@ set spef     [setting HOLD_SPEF ""]
 set corner   [setting HOLD_CORNER FF]
 set out_file [setting HOLD_OUT ""]
 set detail   [setting HOLD_DETAIL ""]
+set hold_limit [setting HOLD_LIMIT ""]
+set scan_limit [setting HOLD_SCAN_LIMIT ""]
 foreach {name path} [list database $database parasitics $spef] {
     if {$path eq "" || ![file exists $path]} {
         fail_run "no $name file '$path'"
@@ -829,4 +832,22 @@ if {$detail ne ""} {
     close $file
 }
 puts "hold_classes: report written to $out_file"
-exit 0
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+# Release 1.1 holds the hold buffers of the frozen design to HOLD_LIMIT, and
+# those on the scan chains to HOLD_SCAN_LIMIT.
+set status 0
+foreach {label count bound} [list "hold buffers" [llength $hold_buffers] $hold_limit \
+        "hold buffers on the scan chains" [dict get $totals buffers] $scan_limit] {
+    if {$bound eq ""} {
+        continue
+    }
+    set verdict [expr {$count <= $bound ? "ok" : "over"}]
+    puts [format "hold_classes: %-32s %6d  limit %6d  %s" $label $count $bound $verdict]
+    if {$verdict ne "ok"} {
+        set status 1
+    }
+}
+exit $status

@@ -7,7 +7,8 @@
 #   openroad -no_init -exit scripts/power_units.tcl
 # The functional mode only, with the sign-off workload's activity. POWER_FLOPS
 # names the table of flops and clock gates that gating_coverage.tcl reads.
-# The exit status is 2 where the report cannot be made.
+# The exit status is 1 where the standard cells are over POWER_CELL_LIMIT_MW,
+# and 2 where the report cannot be made.
 source flow/settings.tcl
 set_thread_count 4
 
@@ -28,6 +29,7 @@ set corner   [setting POWER_CORNER TT]
 set spef     [setting POWER_SPEF ""]
 set activity [setting POWER_ACTIVITY ""]
 set flops    [setting POWER_FLOPS ""]
+set cell_limit [setting POWER_CELL_LIMIT_MW ""]
 foreach {name path} [list database $database parasitics $spef activity $activity] {
     if {$path eq "" || ![file exists $path]} {
         fail_run "no $name file '$path'"
@@ -396,4 +398,23 @@ puts "  flop table $flops"
 
 if {$failed} {
     fail_run "$failed groups differ from report_power"
+}
+
+# ----------------------------------------------------------------------------
+# Target
+# ----------------------------------------------------------------------------
+# Release 1.1 holds the standard cells (sequential, clock and combinational
+# groups) to POWER_CELL_LIMIT_MW.
+set cells 0.0
+foreach group {sequential clock combinational} {
+    set cells [expr {$cells + [lindex $group_power($group) 3]}]
+}
+puts ""
+puts [format "  %-44s %s mW" "standard cells (sequential, clock, combinational)" [mw $cells]]
+if {$cell_limit ne ""} {
+    set verdict [expr {$cells * 1e3 <= $cell_limit ? "ok" : "over"}]
+    puts [format "power_units: standard cells %.3f mW  limit %.3f mW  %s" [expr {$cells * 1e3}] $cell_limit $verdict]
+    if {$verdict ne "ok"} {
+        exit 1
+    }
 }
