@@ -212,3 +212,34 @@ Six early single sinks           Moved to the nearest leaf of their own branch
 Three late register branches     Gate moved up the tree, one buffer level
 Ungated SRAM wrapper flops       Request and read clock gates in each wrapper (RTL)
 ===============================  ===================================================
+
+5. Trials at the clock tree stage
+=================================
+
+The clock tree stage was run three times on run 12's placement
+(``5_place.odb``), each at four threads in a copy of the checkout, to judge
+the changes before a full run. The results are listed in the following table.
+Hold buffers are the ``hold*`` cells at the top level of ``6_cts.odb``, and
+the scan count is the buffers in series in front of scan inputs. The skew is
+the spread of register clock arrivals at SS on the placement estimate, with
+the SDC's derates, so it reads higher than the clock report's extracted skew.
+
+========================================  ===========  ===========  =====================
+Trial                                     Hold cells   On scan      Skew estimate at SS
+========================================  ===========  ===========  =====================
+Run 12 as built                           8,175        7,955        68.5 ps
+Chains by leaf, 20 ps for every path      6,497        6,279        44.0 ps
+Chains by leaf, shift paths at 14 ps      594          378          44.0 ps
+========================================  ===========  ===========  =====================
+
+The second trial held the scan inputs out of the second repair call by one
+``get_pins`` call on a list of names, which matched none of them because the
+escaped brackets reached it escaped twice, so every path went to 20 ps. Its
+second call found 6,576 endpoints against run 12's 9,503, and left 6,279
+buffers on scan hops against 7,955, which is what leaf order alone gains.
+``scan_input_pins`` now looks the pins up one name a call. The third trial's first call (14 ps) and second call
+(20 ps, scan inputs held out) found 684 endpoints in the second call. A trial
+with the builder's ``-balance_levels`` gave the same branch arrivals as the
+second one and was stopped. In the second and third trials the stage stopped after writing
+``6_cts.odb`` on its report file, whose name the chain report had taken over;
+the chain report has a name of its own since.
