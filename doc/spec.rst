@@ -773,6 +773,12 @@ Scan is muxed-D. The flow swaps the plain flops for ``SDFHx*`` after the
 floorplan and stitches 16 chains by placement after global placement. Chains 0
 to 14 are on ``clk`` and chain 15 on ``reg_clk``, and no chain mixes clocks. The
 synchronizer flops of ``scd_sync`` and ``scd_reset_sync`` stay off the chains.
+Once the clock tree is built, the chains are ordered again by clock leaf. Each
+chain keeps its first and last flop, and whole leaves are shared out to the
+strips west to east, so that most shift paths launch and capture on one leaf
+buffer. Shift paths are repaired to a hold margin of 14 ps on the placement
+estimate and 12 ps on extracted wires, against 20 and 16 ps for every other
+path, which keeps the 10 ps of the kit update at FF.
 The ASAP7 scan flops have only a QN output. The chain runs from QN to the next
 SI, and each stage inverts. A bit shifted through a chain of L flops arrives
 inverted when L is odd. The scan ports stand in the RTL, with ``scan_out`` tied
@@ -863,10 +869,18 @@ with wires estimated on M5 and a non-default rule of double spacing at the
 default width on M5 to M7. A double width was tried first. Its wires broke the
 M5 and M6 rule that every shape be a rectangle where it meets a via or a
 default wire, and the router still held 1,719 such markers on M5 after eleven
-passes, so the width was left at the default. The SRAM clock pins are hung on the
-register tree after clock tree synthesis, next to the wrapper flops that talk to
-them. The specification's limits are 350 ps insertion delay and 80 ps skew at
-SS.
+passes, so the width was left at the default. The specification's limits are
+350 ps insertion delay and 80 ps skew at SS.
+
+The tree builder's own latency balancing pads every branch to the latest one
+and is undone. Each branch (the ungated registers and the registers behind
+each clock gate) is then brought within 8 ps of the mean arrival target on
+the placement estimate: a branch that is early gets a buffer at its root, and
+a gate that is late takes its clock one buffer level higher. Registers hung
+alone on an upper-level buffer move to a leaf of their own branch. The SRAM
+clock pins are hung on the free-running tree afterwards, each on the nearby
+net whose arrival plus one buffer comes nearest the target. The scan chains
+are then ordered again by clock leaf (see `Scan`_).
 
 The estimator and interpolator close at the same insertion, and the paths
 between the blocks carry no skew allowance. A tree aimed low would leave a

@@ -58,14 +58,8 @@ foreach {clock stages} [list clk $clock_root_stages reg_clk 1] {
 }
 
 # ----------------------------------------------------------------------------
-# SRAMs on the register tree
+# Tree procedures
 # ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own at its clock pin, a sibling of a leaf
-# buffer of the ungated part of the clk tree. Gated branches are never used,
-# because they stop while the SRAM must still run. The net chosen is the one
-# whose driver lies nearest the pin, which keeps the added wire short. A net
-# higher up the tree clocked the SRAMs earlier, but its long wires slowed
-# every register below it by 12 ps.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -75,82 +69,45 @@ proc driver_of {net} {
     return ""
 }
 
-# Nets that feed leaf buffers of registers, below no clock gate
-proc ungated_leaf_feeds {root} {
-    set feeds {}
-    set nets  [list $root]
-    while {[llength $nets]} {
-        set net  [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        set has_registers 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$master getName]]} {
-                lappend nets [[[$iterm getInst] findITerm Y] getNet]
-            } elseif {[$master getType] eq "CORE" && ![string match ICG* [$master getName]]} {
-                set has_registers 1
-            }
-        }
-        set driver [driver_of $net]
-        if {$has_registers && $driver ne ""} {
-            set feed [[$driver findITerm A] getNet]
-            if {[driver_of $feed] ne "" && [lsearch -exact $feeds $feed] < 0} {
-                lappend feeds $feed
-            }
-        }
-    }
-    return $feeds
-}
-
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set feeds [ungated_leaf_feeds [[$block findBTerm clk] getNet]]
-set halo  [expr {round($macro_halo * [$block getDefUnits])}]
-set index 0
-foreach pin $sram_pins {
-    lassign [centre [$pin getBBox]] pin_x pin_y
-    set nearest ""
-    foreach feed $feeds {
-        lassign [centre [[driver_of $feed] getBBox]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $feed
-            set best    $distance
+# ----------------------------------------------------------------------------
+# Latency-balancing buffers
+# ----------------------------------------------------------------------------
+# The builder pads every branch to its latest one with delay buffers in
+# series. With the SRAM wrapper gates it put nine in front of the ungated
+# registers and set the mean arrival 45 ps over the target (run 14). They are
+# taken out here, and the branches are balanced to the target below.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]]} {
+        continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
         }
     }
-
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$index]
-    set net    [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $nearest
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-
-    # Outside the halo, in front of the pin wall
-    set sram [[$pin getInst] getBBox]
-    if {abs($pin_x - [$sram xMin]) < abs($pin_x - [$sram xMax])} {
-        set x [expr {[$sram xMin] - $halo - [[$buffer getMaster] getWidth]}]
-    } else {
-        set x [expr {[$sram xMax] + $halo}]
-    }
-    $buffer setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setPlacementStatus PLACED
-    incr index
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
 }
-detailed_placement
+puts "Removed $removed delay buffers of the builder"
 
 # ----------------------------------------------------------------------------
-# Gated branches
+# Branch balance
 # ----------------------------------------------------------------------------
-# The tree builder leaves the branches behind clock gates up to 25 ps ahead
-# of the ungated registers. Each such branch gets a buffer after its gate, one
-# a round, while its mean arrival at SS is earlier than the ungated
-# registers' by more than the tolerance.
+# Each branch, the ungated registers and the registers of each clock gate,
+# is brought within the tolerance of the target, one step a round. A branch
+# ahead gets a buffer at its root: in front of the register tree's root
+# buffer, or after its gate. A gate behind takes its clock from the input of
+# the buffer that drives it. The target is the mean arrival aim, scaled to
+# the late arrivals at SS that the branch means use.
 proc branch_sinks {net} {
     set sinks {}
     set nets  [list $net]
@@ -188,25 +145,161 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
-set ungated [branch_sinks [[$block findBTerm clk] getNet]]
-set index   0
-for {set round 0} {$round < 4} {incr round} {
+set ungated   [branch_sinks [[$block findBTerm clk] getNet]]
+set registers $ungated
+foreach gate $gates {
+    lappend registers {*}[branch_sinks [[$gate findITerm GCLK] getNet]]
+}
+
+set register_root [$block findInst clkbuf_0_clk_regs]
+if {$register_root eq "NULL"} {
+    error "no root buffer clkbuf_0_clk_regs of the register tree"
+}
+
+estimate_parasitics -placement
+set scale  [expr {[mean_late_arrival $registers] / [mean_clock_arrival clk ss]}]
+set target [expr {($clock_arrival_target + $clock_estimate_offset) * $scale}]
+puts [format "Branch target %.1f ps late arrival at SS" $target]
+
+# Each round measures every branch first. Buffers go in by the resizer and
+# gates move by the database afterwards, whose edits the next estimate
+# takes up.
+set units [$block getDefUnits]
+set index 0
+for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
-    set reference [mean_late_arrival $ungated]
-    set delayed   0
+    set ahead  {}
+    set behind {}
+
+    set offset [expr {[mean_late_arrival $ungated] - $target}]
+    puts [format "Round %d %-36s %5d sinks  %6.1f ps from the target" $round ungated [llength $ungated] $offset]
+    set trunk_ahead [expr {$offset < -$clock_branch_tolerance}]
     foreach gate $gates {
-        set net   [[$gate findITerm GCLK] getNet]
-        set sinks [branch_sinks $net]
+        set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
         if {![llength $sinks]} {
             continue
         }
-        set early [expr {$reference - [mean_late_arrival $sinks]}]
-        puts [format "Branch %-36s %5d sinks  %6.1f ps ahead" [$gate getName] [llength $sinks] $early]
-        if {$early > $clock_branch_tolerance} {
-            lassign [$gate getLocation] x y
-            insert_buffer -buffer_cell $clock_branch_buffer -net [$net getName] \
-                -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] \
-                -buffer_name clkbuf_branch_$index
+        set offset [expr {[mean_late_arrival $sinks] - $target}]
+        puts [format "Round %d %-36s %5d sinks  %6.1f ps from the target" $round [$gate getName] [llength $sinks] $offset]
+        if {$offset < -$clock_branch_tolerance} {
+            lappend ahead $gate
+        } elseif {$offset > $clock_branch_tolerance} {
+            lappend behind $gate
+        }
+    }
+
+    if {$trunk_ahead} {
+        lassign [$register_root getLocation] x y
+        insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins [$register_root getName]/A] \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name clkbuf_trunk_$index -net_name clknet_trunk_$index
+        incr index
+    }
+    foreach gate $ahead {
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell $clock_branch_buffer -net [[[$gate findITerm GCLK] getNet] getName] \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name clkbuf_branch_$index -net_name clknet_branch_$index
+        incr index
+    }
+    # A raise is kept only where it brings the branch nearer the target.
+    set raised 0
+    foreach gate $behind {
+        set clock_pin [$gate findITerm CLK]
+        set net       [$clock_pin getNet]
+        set driver    [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        estimate_parasitics -placement
+        set sinks  [branch_sinks [[$gate findITerm GCLK] getNet]]
+        set before [expr {[mean_late_arrival $sinks] - $target}]
+        $clock_pin disconnect
+        $clock_pin connect [[$driver findITerm A] getNet]
+        estimate_parasitics -placement
+        set after [expr {[mean_late_arrival $sinks] - $target}]
+        if {abs($after) < abs($before)} {
+            puts [format "Raised %-36s %6.1f ps from the target, now %6.1f ps" [$gate getName] $before $after]
+            incr raised
+        } else {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+    }
+    if {!$trunk_ahead && ![llength $ahead] && !$raised} {
+        break
+    }
+}
+
+# A buffer left without a load goes, with its net.
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            puts "Removed [$inst getName], which drives nothing"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+    }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# SRAMs on the free-running tree
+# ----------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own at its clock pin, fed from the clock
+# input of its wrapper's read gate: a free-running net that passes next to
+# the macro. Gated branches are never used, because they stop while the SRAM
+# must still run. The nearest ungated leaf feed, taken before the wrapper
+# flops were gated, lay far off for the record SRAMs and clocked them 80 ps
+# late (run 14). The gate's input is early by the gate and its branch, so
+# buffers go in front of each SRAM, one a round, while it is early by more
+# than the tolerance.
+set halo  [expr {round($macro_halo * $units)}]
+set index 0
+set sram_nets {}
+foreach pin $sram_pins {
+    set wrapper [file dirname [[$pin getInst] getName]]
+    set gate    [$block findInst $wrapper/u_read_gate/u_icg]
+    if {$gate eq "NULL"} {
+        error "no read gate $wrapper/u_read_gate/u_icg beside [[$pin getInst] getName]"
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$index]
+    set net    [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lappend sram_nets $net
+
+    # Outside the halo, in front of the pin wall
+    lassign [centre [$pin getBBox]] pin_x pin_y
+    set sram [[$pin getInst] getBBox]
+    if {abs($pin_x - [$sram xMin]) < abs($pin_x - [$sram xMax])} {
+        set x [expr {[$sram xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    } else {
+        set x [expr {[$sram xMax] + $halo}]
+    }
+    $buffer setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set delayed 0
+    foreach pin $sram_pins net $sram_nets {
+        set name   "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        set offset [expr {[get_property [get_pins $name] arrival_max_rise] - $target}]
+        puts [format "Round %d SRAM %-28s %6.1f ps from the target" $round $name $offset]
+        if {$offset < -$clock_branch_tolerance} {
+            set driver [driver_of $net]
+            lassign [$driver getLocation] x y
+            insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins $name] \
+                -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+                -buffer_name clkbuf_sram_delay_$index -net_name clknet_sram_delay_$index
             incr index
             incr delayed
         }
@@ -218,64 +311,11 @@ for {set round 0} {$round < 4} {incr round} {
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Late gated branches
-# ----------------------------------------------------------------------------
-# The builder gives some small branches one buffer level more than their
-# neighbours, so they are clocked 25 ps after the ungated registers (the
-# u_regs gates of cut, flash and counter 3 in run 12). Such a gate takes its
-# clock from the input of the buffer that drives it, one level a round, and
-# keeps the move only where it brings the branch nearer the ungated mean.
-for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set reference [mean_late_arrival $ungated]
-    set raised    0
-    foreach gate $gates {
-        set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
-        if {![llength $sinks]} {
-            continue
-        }
-        set late [expr {[mean_late_arrival $sinks] - $reference}]
-        set clock_pin [$gate findITerm CLK]
-        set net       [$clock_pin getNet]
-        set driver    [driver_of $net]
-        if {$late <= $clock_branch_tolerance || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            continue
-        }
-        $clock_pin disconnect
-        $clock_pin connect [[$driver findITerm A] getNet]
-        estimate_parasitics -placement
-        set after [expr {[mean_late_arrival $sinks] - [mean_late_arrival $ungated]}]
-        if {abs($after) < abs($late)} {
-            puts [format "Raised %-36s %5.1f ps late, now %5.1f ps" [$gate getName] $late $after]
-            incr raised
-        } else {
-            $clock_pin disconnect
-            $clock_pin connect $net
-        }
-    }
-    if {!$raised} {
-        break
-    }
-}
-
-# A buffer left without a load goes, with its net.
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] || [string match clknet* [$inst getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
-            puts "Removed [$inst getName], which drives nothing"
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-        }
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Early sinks
 # ----------------------------------------------------------------------------
 # A few registers hang alone on a buffer of an upper level and are clocked
 # 30 ps and more ahead of the rest (u_fit/o_q[7] and five ungated flops in
-# run 12). Each register that far ahead of the ungated mean moves to the
+# run 12). Each register that far ahead of the target moves to the
 # nearest leaf net of its own branch whose sinks are within the tolerance.
 proc domain_leaves {net} {
     set leaves [dict create]
@@ -306,7 +346,7 @@ proc pin_arrival {iterm} {
 set clock_sink_tolerance 20
 
 estimate_parasitics -placement
-set reference [mean_late_arrival $ungated]
+set reference $target
 set domains   [list [[$block findBTerm clk] getNet]]
 foreach gate $gates {
     lappend domains [[$gate findITerm GCLK] getNet]

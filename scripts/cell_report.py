@@ -35,6 +35,8 @@ CLOCK_NAMES = (
     ("clkbuf_root_*", r"clkbuf_root_\w+", "cts.tcl, stages at the clock ports"),
     ("clkbuf_sram_*", r"clkbuf_sram_\d+", "cts.tcl, SRAM clock pins"),
     ("clkbuf_branch_*", r"clkbuf_branch_\d+", "cts.tcl, gated branches"),
+    ("clkbuf_trunk_*", r"clkbuf_trunk_\d+", "cts.tcl, register tree trunk"),
+    ("clkbuf_sram_delay_*", r"clkbuf_sram_delay_\d+", "cts.tcl, SRAM clock delay"),
     ("clkbuf_leaf_*", r"clkbuf_leaf_\d+_.+", "tree leaves"),
     ("clkbuf_regs_*", r"clkbuf_regs_\d+_.+", "register clusters"),
     ("clkbuf_<level>_*", r"clkbuf_\d+_.+", "tree levels"),
