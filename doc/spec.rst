@@ -927,30 +927,31 @@ Plan                           64         about 50,000 (estimate)
 First placement                64         67,678
 Placement at 32 bins           32         63,366
 Final layout (run 09)          32         75,486
+Final layout (run 14)          32         69,687
 =============================  =========  ===================================
 
-The planned size is therefore 75,000 cells at 32 bins, of which about a
-sixth are buffers that the clock tree, hold repair and timing repair add. The
-final layout is broken down by kind in the following table (``make
-cell-report``, run 09).
+The planned size is therefore 70,000 cells at 32 bins, of which about a
+tenth are buffers that the clock tree, hold repair and timing repair add. The
+final layout of run 14 is broken down by kind in the following table (``make
+cell-report``), beside run 09's.
 
-=========================  ==========  ==========
-Kind                       Cells       Area (um2)
-=========================  ==========  ==========
-Logic from synthesis       50,122      4,250
-Flops                      10,590      3,860
-Clock gates                23          6
-Clock-tree buffers         1,359       268
-Hold buffers               9,538       973
-Repair and port buffers    3,849       374
-Tie cells                  5           0.2
-Total                      75,486      9,731
-=========================  ==========  ==========
+=========================  ==========  ==========  ==========  ==========
+Kind                       Cells (09)  Area (09)   Cells (14)  Area (14)
+=========================  ==========  ==========  ==========  ==========
+Logic from synthesis       50,122      4,250       50,157      4,189
+Flops                      10,590      3,860       10,600      3,863
+Clock gates                23          6           43          11
+Clock-tree buffers         1,359       268         1,548       336
+Hold buffers               9,538       973         3,435       351
+Repair and port buffers    3,849       374         3,899       379
+Tie cells                  5           0.2         5           0.2
+Total                      75,486      9,731       69,687      9,129
+=========================  ==========  ==========  ==========  ==========
 
-The fit engine holds 29,772 of the cells, the pixel front end 10,537 and the
-histogram unit 9,955. No hold buffer drives a macro input through buffers
-alone, and 2,252 reach one through buffers and inverters, since the SRAM
-inputs need about 50 ps of hold at every corner. The 4,861 tap and end cells
+Areas are in um2. In run 14 the fit engine holds 27,520 of the cells, the
+pixel front end 10,110 and the histogram unit 9,007. No hold buffer drives a
+macro input through buffers alone, and 2,301 reach one through buffers and
+inverters, since the SRAM inputs need about 50 ps of hold at every corner. The 4,861 tap and end cells
 and the fill are counted apart.
 
 The cell list uses LVT, RVT and SLVT, LVT first, with SLVT at most 25% of cells.

@@ -15,6 +15,10 @@ ECO with design repair ahead of timing repair, and its figures are the
 sign-off command's (``r11_eco_design_repair.rst``); ``signoff.csv`` holds them
 under ``scd_eco``. Run 12 rebuilt both designs from an empty ``build/`` and
 repeated the figures of runs 09 and 11 (``r12_rebuild_from_empty.rst``).
+Record 13 takes release 1.0.1 apart by hold-buffer class, power and clock-gate
+coverage, and tries the new clock tree stage on run 12's placement
+(``r13_causes.rst``). Run 14 builds the design of release 1.1, frozen and ECO
+(``r14_release_1_1.rst``).
 
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
 Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Overflow    DRC        Cells       Area (um2, cells)
@@ -32,4 +36,7 @@ Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Ove
 11    ECO with design repair    c8717b8     +48.5      0          +15.5      0           0          75,510      9,736
 12    rebuild, frozen           84d6685     +87.2      0          +16.0      0           0          75,486      9,731
 12    rebuild, ECO              84d6685     +48.5      0          +15.5      0           0          75,510      9,736
+13    tree trial, run 12 place  2153491     n/a        n/a        n/a        n/a         n/a        n/a         n/a
+14    tree stopped, 400 ps      2153491     n/a        n/a        n/a        n/a         n/a        n/a         n/a
+14    sign-off, frozen          80633d5     +86.9      0          +10.6      0           0          69,687      9,129
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================

@@ -1,19 +1,19 @@
 name,figure,value
 scd,bench_cycles,284845
 scd,bench_px_per_cycle,4
-scd,cell_area_um2,9731.01
+scd,cell_area_um2,9129.41
 scd,core_area_um2,36970.2
 scd,die_area_um2,38698.4
 scd,excepted_endpoints,1880
 scd,exceptions,10
-scd,hold_slack_ns,0.009184
+scd,hold_slack_ns,0.007903
 scd,max_delays_ns,1
 scd,period_ns,1
-scd,power_mw,65.0755
-scd,setup_slack_ns,0.087171
-scd,synth_cells,65408
-scd,timed_endpoints,44928
-scd,wire_length_um,366342
+scd,power_mw,60.7109
+scd,setup_slack_ns,0.086923
+scd,synth_cells,65474
+scd,timed_endpoints,45008
+scd,wire_length_um,366979
 scd_eco,bench_cycles,284845
 scd_eco,bench_px_per_cycle,4
 scd_eco,cell_area_um2,9735.49

@@ -11,15 +11,83 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ![Final layout](runs/placement.png)
 
-The picture shows the final layout of run 09 (cells light, macros dark, M9
-power straps orange): the accumulator pair at the north-west, the record macros
-in one row at the north-east and the histogram macros along the south-west.
-The routed layout and the global-route congestion of the same run are
-[runs/r09_routed.png](runs/r09_routed.png) and
-[runs/r09_congestion.png](runs/r09_congestion.png), and the routed layout of
-the released ECO (run 11) is [runs/r11_eco_routed.png](runs/r11_eco_routed.png).
+The picture shows the final frozen layout of run 14, the design of release
+1.1 (cells light, macros dark, M9 power straps orange): the accumulator pair
+at the north-west, the record macros in one row at the north-east and the
+histogram macros along the south-west. Its routed layout is
+[runs/r14_routed.png](runs/r14_routed.png). The routed layouts of release
+1.0.1 are [runs/r09_routed.png](runs/r09_routed.png) (frozen, with the
+global-route congestion in [runs/r09_congestion.png](runs/r09_congestion.png))
+and [runs/r11_eco_routed.png](runs/r11_eco_routed.png) (ECO).
 
 ## Status
+
+### Release 1.1, in progress
+
+Release 1.1 recovers the area and power that closure spent in release 1.0,
+without giving up a target. It is not declared yet, and release 1.0.1 below
+stays the signed-off design. The causes were taken apart on release 1.0.1
+first ([runs/r13_causes.rst](runs/r13_causes.rst)): 6,718 of its 9,538 hold
+buffers sat on scan hops, which the clock tree stage repaired to the
+functional margin of 20 ps, and the 2,232 ungated SRAM wrapper flops took
+2.65 mW of clock-pin power. The design of release 1.1 changes two things.
+
+- RTL (`51a1d92`): each SRAM wrapper clocks its request flops through a gate
+  that opens on `ce` and its output flops through a gate that opens in the
+  cycle after a read, with the design review in
+  [doc/design_review.rst](doc/design_review.rst) (P1 and P2).
+- Clock tree stage (`2153491`, `80633d5`): the builder's latency-balancing
+  buffers are undone and every branch is balanced to the mean arrival target,
+  SRAM clocks are taken beside their wrapper's read gate, the scan chains are
+  ordered again by clock leaf, and shift paths are repaired to a hold margin
+  of their own (14 ps on the estimate, 12 ps extracted).
+
+Run 14 built the frozen design from an empty `build/` at `2153491`, with its
+clock tree stage from `80633d5`
+([runs/r14_release_1_1.rst](runs/r14_release_1_1.rst)). The commits after
+`80633d5` change own checks and documents only. Its figures against release
+1.0's are given in the following table.
+
+| Target of release 1.1 | Limit | Release 1.0 (runs 09, 11) | Run 14, frozen |
+|---|---|---|---|
+| Hold buffers, frozen | at most 4,000 | 9,538 | 3,435 (`make breakdown`) |
+| of them on the scan chains | at most 2,000 | 7,992 | 451 |
+| Placed standard cells | below 75,486 | 75,486 | 69,687 |
+| Cell area | below 9,731 um2 | 9,731 um2 | 9,129 um2 |
+| Clock skew at SS | at most 60 ps | 75.6 ps (ECO 74.7 ps) | 67.0 ps, missed (54.8 ps at TT) |
+| Mean arrival at SS | 310 +/- 10 ps | 305.3 ps (ECO 310.5 ps) | 301.7 ps |
+| Latest sink at SS | at most 350 ps | 341.0 ps (ECO 345.3 ps) | 343.5 ps |
+| Standard-cell power, func at TT | 19.5 mW frozen, 19.8 mW ECO | 21.65 mW (ECO 22.0 mW) | 17.29 mW (sequential 7.58, clock 5.87, combinational 3.84) |
+| SLVT share | at most 25% | 21.0% | 23.0% |
+| Outline and macros | unchanged | 248.832 x 155.520 um | same outline and macro places |
+| Setup at SS, sign-off | 79 ps frozen target | +87.2 ps | +86.9 ps |
+| Hold at FF, sign-off | 10 ps margin | +16.0 ps | +10.6 ps (scan_in[12] to its first flop) |
+| Static IR drop | 2.5% per rail | VDD 1.64%, VSS 1.59% | VDD 1.92%, VSS 1.54% |
+
+The sign-off run of the frozen layout, `signoff run signoff/scd.toml --record
+-j 8` on run 14's build with the views of run 14 committed, ended with
+`SIGNOFF FAIL scd (not signed off): 28 passed; failed: rtl`. Timing in both
+modes at every corner, electrical rules, DRC, LVS, IR drop, the bench on RTL
+and netlists, coverage and mutants (28 of 30 and 18 of 20 caught) passed. The
+register check against the RTL found 4 of 10,329 registers different:
+`u_rec_sram0` to `u_rec_sram3` `wdata_q[32]`, whose data is the record's
+constant marker bit and whose clock is now the request gate. That is not
+understood yet and stands in `signoff/pending` (`scd:rtl:registers`). The
+project's own checks on the frozen layout that ran passed: the floorplan and
+scan check, scan shift through all 16 chains, the four-state and
+internal-state checks, the supply feed points and the cell report. The ECO of
+release 1.1 was built on run 14's frozen layout; its sign-off was not run in
+this session.
+
+The skew misses its target because the SRAM clock pins arrive 5 to 25 ps ahead
+of the register mean on extracted wires, where the clock tree stage's estimate
+put them within 6.2 ps of its aim. It stands in `signoff/pending`
+(`clock-report`). Open for release 1.1: the register check, the skew, the
+ECO's sign-off and own checks, the frozen design's hold-margin, power and
+kit-update trial reports, `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout, and the release runs with `--release`.
+
+### Release 1.0.1
 
 Release 1.0.1 is declared at `51755cc`, which follows its release runs; its
 release note is [doc/release.rst](doc/release.rst). It hands off the late kit
@@ -82,7 +150,8 @@ the kit update by ECO, and the project's own checks (scan shift through all
 internal-state check, the 4K frames against the model, the floorplan and scan
 check, the clock, cell, hold-margin and power reports, the ECO's banned-cell
 and changed-cell check, and the ECO margin trial). `make check-4k` last passed
-on the RTL of `593f784`. `signoff/pending` is empty.
+on the RTL of `593f784`. `signoff/pending` was empty at release 1.0.1, and
+holds the two open items of release 1.1 now.
 
 Open: nothing of the requirements. Two release runs of the frozen design
 for release 1.0 failed the register check against the RTL on the same layout
@@ -96,6 +165,14 @@ missing or changed), and both release runs compared the lock too. The design
 is flat, so flat timing across a hierarchy does not apply.
 
 ## Known weaknesses
+
+- Release 1.1 (run 14): eight of the tree builder's delay buffers, whose
+  names carry a unit prefix, escaped the clock tree stage's name pattern and
+  stayed in the tree, and one of them
+  (`u_hist_sram1/u_request_gate/delaybuf_25_clk`) drives nothing. The branch
+  balance worked around them.
+- Release 1.1 (run 14): the clock tree stage's estimate of the SRAM clock nets
+  reads up to 25 ps late against extraction, which sets the skew at SS.
 
 - Three mutants survive the bench and cannot be caught at the ports. The fit
   engine's inverted pass sign toggles every cycle and is read after an odd
