@@ -216,7 +216,30 @@ Check                          Result
                                release 1.1 (TT and FF pass)
 ``breakdown``                  hold 3,435 and 451 on the chains, 17.29 mW
                                (scripts run one by one, see section 5)
+``hold-margin``                pass, 10.6 ps (func) and 12.8 ps (shift) at FF
+``eco-trial``                  pass, setup 86.9 ps against the frozen target
+                               of 79 ps, 50.0 ps after the trial (worst loss
+                               49.7 ps at ``u_fit/mul_a_q[12]``)
 =============================  ==============================================
 
-The hold-margin, power and kit-update trial reports were still running when
-this record was written.
+8. ECO
+======
+
+``make eco-start-record`` wrote the digest of run 14's frozen netlist and
+placement to ``flow/frozen_start.txt``, and ``make eco-build THREADS=8`` built
+the kit-update ECO on it beside the frozen sign-off run. The swap replaced all
+14,864 ``xp33`` cells with their twins, and the repair added 28 cells and
+resized 7. The stage's timing on the updated extraction is compared with run
+11's in the following table.
+
+===============================  ===========  ===========
+ECO, extracted, updated rules    Run 11       Run 14
+===============================  ===========  ===========
+Setup WNS at SS                  +48.5 ps     +51.3 ps
+Hold WNS at FF                   +15.5 ps     +12.8 ps
+Mean clock arrival at SS         310.5 ps     309.0 ps
+===============================  ===========  ===========
+
+Run 11's figures are the sign-off command's, and run 14's the flow's. The
+ECO's views were committed (``make eco-views-commit``) and its sign-off run
+started after the frozen one.

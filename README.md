@@ -60,8 +60,8 @@ clock tree stage from `80633d5`
 | Standard-cell power, func at TT | 19.5 mW frozen, 19.8 mW ECO | 21.65 mW (ECO 22.0 mW) | 17.29 mW (sequential 7.58, clock 5.87, combinational 3.84) |
 | SLVT share | at most 25% | 21.0% | 23.0% |
 | Outline and macros | unchanged | 248.832 x 155.520 um | same outline and macro places |
-| Setup at SS, sign-off | 79 ps frozen target | +87.2 ps | +86.9 ps |
-| Hold at FF, sign-off | 10 ps margin | +16.0 ps | +10.6 ps (scan_in[12] to its first flop) |
+| Setup at SS, sign-off | 79 ps frozen target | +87.2 ps; +59.8 ps after the kit-update trial | +86.9 ps; +50.0 ps after the trial (`make eco-trial` passes) |
+| Hold at FF, sign-off | 10 ps margin | +16.0 ps (func), 17.3 ps (shift) | +10.6 ps (func, scan_in[12] to its first flop), 12.8 ps (shift) (`make hold-margin` passes) |
 | Static IR drop | 2.5% per rail | VDD 1.64%, VSS 1.59% | VDD 1.92%, VSS 1.54% |
 
 The sign-off run of the frozen layout, `signoff run signoff/scd.toml --record
@@ -75,17 +75,20 @@ constant marker bit and whose clock is now the request gate. That is not
 understood yet and stands in `signoff/pending` (`scd:rtl:registers`). The
 project's own checks on the frozen layout that ran passed: the floorplan and
 scan check, scan shift through all 16 chains, the four-state and
-internal-state checks, the supply feed points and the cell report. The ECO of
-release 1.1 was built on run 14's frozen layout; its sign-off was not run in
-this session.
+internal-state checks, the supply feed points, the cell report, the hold
+margin at FF and the kit-update trial. The ECO of release 1.1 was built on run
+14's frozen layout: all 14,864 `xp33` cells swapped, 28 cells added and 7
+resized, setup +51.3 ps and hold +12.8 ps on the flow's extraction with the
+updated rules. Its views are committed, and its sign-off run had not ended
+when these figures were written.
 
 The skew misses its target because the SRAM clock pins arrive 5 to 25 ps ahead
 of the register mean on extracted wires, where the clock tree stage's estimate
 put them within 6.2 ps of its aim. It stands in `signoff/pending`
 (`clock-report`). Open for release 1.1: the register check, the skew, the
-ECO's sign-off and own checks, the frozen design's hold-margin, power and
-kit-update trial reports, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout, and the release runs with `--release`.
+ECO's sign-off and own checks, the frozen design's power report by mode,
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout, and the release
+runs with `--release`.
 
 ### Release 1.0.1
 
