@@ -191,9 +191,15 @@ survivors are the three of release 1.0 and survivor 15, ``~we_q`` stuck at 1
 in ``u_acc_sram1.read_q``, which ``make check-internal`` catches. The four
 registers that the register check finds different take the record's constant
 marker bit (bit 32 of the write data, a 1 in every record) through the
-wrapper's request gate, and the RTL side names one register for all four
-after its data net. The cause is not found yet, and the item stands in
-``signoff/pending``.
+wrapper's request gate. That bit comes from ``u_fit``'s ``record_even_q[32]``,
+a register without reset whose data is the constant 1. Synthesis folds it to
+the constant (the synthesized netlist holds no ``record_even_q[32]``), while
+the RTL side keeps it as ``rec0_wdata[32]`` with a free start value. The
+wrapper registers now load only with ``ce``, so from a random start the two
+sides differ until the first record is written. The bench and the gate-level
+runs pass, since a record is written before it is read. The next step is to
+drive the marker bit as a constant in the RTL, and the item stands in
+``signoff/pending`` until then.
 
 7. Own checks
 =============

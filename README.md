@@ -71,8 +71,11 @@ modes at every corner, electrical rules, DRC, LVS, IR drop, the bench on RTL
 and netlists, coverage and mutants (28 of 30 and 18 of 20 caught) passed. The
 register check against the RTL found 4 of 10,329 registers different:
 `u_rec_sram0` to `u_rec_sram3` `wdata_q[32]`, whose data is the record's
-constant marker bit and whose clock is now the request gate. That is not
-understood yet and stands in `signoff/pending` (`scd:rtl:registers`). The
+constant marker bit and whose clock is now the request gate. The marker comes
+from a register without reset (`u_fit`'s `record_even_q[32]`) that synthesis
+folds to a constant while the RTL side keeps its free start value. The fix,
+driving the marker as a constant in the RTL, is not made yet, and the item
+stands in `signoff/pending` (`scd:rtl:registers`). The
 project's own checks on the frozen layout that ran passed: the floorplan and
 scan check, scan shift through all 16 chains, the four-state and
 internal-state checks, the supply feed points, the cell report, the hold
