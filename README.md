@@ -54,7 +54,7 @@ clock tree stage from `80633d5`
 | of them on the scan chains | at most 2,000 | 7,992 | 451 |
 | Placed standard cells | below 75,486 | 75,486 | 69,687 |
 | Cell area | below 9,731 um2 | 9,731 um2 | 9,129 um2 |
-| Clock skew at SS | at most 60 ps | 75.6 ps (ECO 74.7 ps) | 67.0 ps, missed (54.8 ps at TT) |
+| Clock skew at SS | at most 60 ps | 75.6 ps (ECO 74.7 ps) | 67.0 ps, missed (54.8 ps at TT); ECO 68.3 ps, missed |
 | Mean arrival at SS | 310 +/- 10 ps | 305.3 ps (ECO 310.5 ps) | 301.7 ps |
 | Latest sink at SS | at most 350 ps | 341.0 ps (ECO 345.3 ps) | 343.5 ps |
 | Standard-cell power, func at TT | 19.5 mW frozen, 19.8 mW ECO | 21.65 mW (ECO 22.0 mW) | 17.29 mW (sequential 7.58, clock 5.87, combinational 3.84) |
@@ -82,8 +82,12 @@ internal-state checks, the supply feed points, the cell report, the hold
 margin at FF and the kit-update trial. The ECO of release 1.1 was built on run
 14's frozen layout: all 14,864 `xp33` cells swapped, 28 cells added and 7
 resized, setup +51.3 ps and hold +12.8 ps on the flow's extraction with the
-updated rules. Its views are committed, and its sign-off run had not ended
-when these figures were written.
+updated rules. Its own ECO check passes (0 `xp33` left, 35 cells changed
+besides the swaps, 0.05%), and so does its cell report (69,715 cells, 3,436
+hold buffers, SLVT 23.0%). Its clock report at SS fails: mean 309.0 ps, skew
+68.3 ps, and the latest sink at 352.9 ps, over the specification's 350 ps.
+Its views are committed, and its sign-off run had not ended when these
+figures were written, so its power on the workload is not measured yet.
 
 The skew misses its target because the SRAM clock pins arrive 5 to 25 ps ahead
 of the register mean on extracted wires, where the clock tree stage's estimate
