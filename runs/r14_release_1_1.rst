@@ -248,4 +248,22 @@ Mean clock arrival at SS         310.5 ps     309.0 ps
 
 Run 11's figures are the sign-off command's, and run 14's the flow's. The
 ECO's views were committed (``make eco-views-commit``) and its sign-off run
-started after the frozen one.
+started after the frozen one. The ECO's own checks that need no sign-off
+output were run on the build, as listed in the following table.
+
+=============================  ==============================================
+Check                          Result
+=============================  ==============================================
+``eco-check``                  pass: 0 ``xp33`` left, 14,864 swapped, 28
+                               added, 7 resized, 35 changed (0.05%)
+``cell-report``                pass: 69,715 cells, 3,436 hold buffers, SLVT
+                               23.0%, 9,134 um2
+``clock-report``               fails at SS: mean 309.0 ps, latest sink
+                               352.9 ps (``u_rec_sram3/ce_q``) over 350 ps,
+                               skew 68.3 ps; TT and FF pass
+=============================  ==============================================
+
+The ECO's latest sink is the ungated ``ce_q`` flop of the record wrapper at
+the north-east corner, whose leaf lies farthest from the root. The frozen
+layout has it at 343.5 ps, and the 12% of extra wire capacitance of the kit
+update adds 9.4 ps.

@@ -56,7 +56,7 @@ clock tree stage from `80633d5`
 | Cell area | below 9,731 um2 | 9,731 um2 | 9,129 um2 |
 | Clock skew at SS | at most 60 ps | 75.6 ps (ECO 74.7 ps) | 67.0 ps, missed (54.8 ps at TT); ECO 68.3 ps, missed |
 | Mean arrival at SS | 310 +/- 10 ps | 305.3 ps (ECO 310.5 ps) | 301.7 ps |
-| Latest sink at SS | at most 350 ps | 341.0 ps (ECO 345.3 ps) | 343.5 ps |
+| Latest sink at SS | at most 350 ps | 341.0 ps (ECO 345.3 ps) | 343.5 ps; ECO 352.9 ps, missed |
 | Standard-cell power, func at TT | 19.5 mW frozen, 19.8 mW ECO | 21.65 mW (ECO 22.0 mW) | 17.29 mW (sequential 7.58, clock 5.87, combinational 3.84) |
 | SLVT share | at most 25% | 21.0% | 23.0% |
 | Outline and macros | unchanged | 248.832 x 155.520 um | same outline and macro places |
