@@ -223,6 +223,10 @@ Check                          Result
 ``breakdown``                  hold 3,435 and 451 on the chains, 17.29 mW
                                (scripts run one by one, see section 5)
 ``hold-margin``                pass, 10.6 ps (func) and 12.8 ps (shift) at FF
+``power-report``               pass: func 45.49 mW at TT and 43.27 mW at SS
+                               on the workload, shift 10.49 and 10.01 mW
+                               (estimated activity), macros from their
+                               typical Liberty
 ``eco-trial``                  pass, setup 86.9 ps against the frozen target
                                of 79 ps, 50.0 ps after the trial (worst loss
                                49.7 ps at ``u_fit/mul_a_q[12]``)

@@ -79,7 +79,8 @@ stands in `signoff/pending` (`scd:rtl:registers`). The
 project's own checks on the frozen layout that ran passed: the floorplan and
 scan check, scan shift through all 16 chains, the four-state and
 internal-state checks, the supply feed points, the cell report, the hold
-margin at FF and the kit-update trial. The ECO of release 1.1 was built on run
+margin at FF, the power report by mode and the kit-update trial. The ECO of
+release 1.1 was built on run
 14's frozen layout: all 14,864 `xp33` cells swapped, 28 cells added and 7
 resized, setup +51.3 ps and hold +12.8 ps on the flow's extraction with the
 updated rules. Its own ECO check passes (0 `xp33` left, 35 cells changed
@@ -93,9 +94,9 @@ The skew misses its target because the SRAM clock pins arrive 5 to 25 ps ahead
 of the register mean on extracted wires, where the clock tree stage's estimate
 put them within 6.2 ps of its aim. It stands in `signoff/pending`
 (`clock-report`). Open for release 1.1: the register check, the skew, the
-ECO's sign-off and own checks, the frozen design's power report by mode,
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout, and the release
-runs with `--release`.
+ECO's sign-off and its power on the workload, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout, and the release runs with
+`--release`.
 
 ### Release 1.0.1
 
