@@ -248,7 +248,7 @@ Python 3 with NumPy.
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement, scan stitch and repair |
 | `make gds`, `make views` | Clock tree, routing, route fix, fill, GDS, and the netlist, LEF, SDC, and Liberty and SPEF for SS, TT and FF |
 | `make floorplan-check` | The project's check of outline, utilization, macros, pins, chains and layers |
-| `make clock-report` | Clock arrival, skew and slew of the final layout at each corner |
+| `make clock-report` | Clock arrival, skew and slew of the final layout at each corner (`make signoff` and `make eco` hold the skew to release 1.1's 60 ps) |
 | `make cell-report` | Vt mix, SLVT share and utilization of the final layout |
 | `make eco-trial` | Setup loss with the kit update's wire capacitance and `xp33` twins, against the frozen target |
 | `make bump-check` | The supply feed points in `signoff/scd.toml` against the final database |
@@ -258,6 +258,7 @@ Python 3 with NumPy.
 | `make check-internal` | Icarus run that asserts on the detector's clock enable, divider count and the fit engine's pass signs |
 | `make hold-margin` | Hold at FF in both modes against the 10 ps kept for the kit update |
 | `make power-report` | Power by mode (func from the sign-off workload, shift estimated) at TT and SS |
+| `make breakdown` | Hold buffers by class, power by unit and cell class, and clock-gate coverage; fails over release 1.1's hold-buffer and power limits |
 | `make kit-update` | The late kit update's cell list and RC data, written under `build/kit_update` |
 | `make eco` | The kit-update ECO from the frozen database, its views, its sign-off and own checks (banned and changed cells, cells, clock, scan shift, power) |
 | `make release-views` | Size and digest of the rebuilt netlist, SPEF and GDS of both designs, into `doc/release_views.rst` |
