@@ -75,20 +75,19 @@ constant marker bit and whose clock is now the request gate. The marker comes
 from a register without reset (`u_fit`'s `record_even_q[32]`) that synthesis
 folds to a constant while the RTL side keeps its free start value. The fix,
 driving the marker as a constant in the RTL, is not made yet, and the item
-stands in `signoff/pending` (`scd:rtl:registers`). The
-project's own checks on the frozen layout that ran passed: the floorplan and
-scan check, scan shift through all 16 chains, the four-state and
-internal-state checks, the supply feed points, the cell report, the hold
-margin at FF, the power report by mode and the kit-update trial. The ECO of
-release 1.1 was built on run
-14's frozen layout: all 14,864 `xp33` cells swapped, 28 cells added and 7
-resized, setup +51.3 ps and hold +12.8 ps on the flow's extraction with the
-updated rules. Its own ECO check passes (0 `xp33` left, 35 cells changed
-besides the swaps, 0.05%), and so does its cell report (69,715 cells, 3,436
-hold buffers, SLVT 23.0%). Its clock report at SS fails: mean 309.0 ps, skew
-68.3 ps, and the latest sink at 352.9 ps, over the specification's 350 ps.
-Its views are committed, and its sign-off run had not ended when these
-figures were written, so its power on the workload is not measured yet.
+stands in `signoff/pending` (`scd:rtl:registers`). The project's own checks on
+the frozen layout that ran passed: the floorplan and scan check, scan shift
+through all 16 chains, the four-state and internal-state checks, the supply
+feed points, the cell report, the hold margin at FF, the power report by mode
+and the kit-update trial. The ECO of release 1.1 was built on run 14's frozen
+layout: all 14,864 `xp33` cells swapped, 28 cells added and 7 resized, setup
++51.3 ps and hold +12.8 ps on the flow's extraction with the updated rules.
+Its own ECO check passes (0 `xp33` left, 35 cells changed besides the swaps,
+0.05%), and so does its cell report (69,715 cells, 3,436 hold buffers, SLVT
+23.0%). Its clock report at SS fails: mean 309.0 ps, skew 68.3 ps, and the
+latest sink at 352.9 ps, over the specification's 350 ps. Its views are
+committed, and its sign-off run had not ended when these figures were written,
+so its power on the workload is not measured yet.
 
 The skew misses its target because the SRAM clock pins arrive 5 to 25 ps ahead
 of the register mean on extracted wires, where the clock tree stage's estimate
