@@ -271,3 +271,7 @@ The ECO's latest sink is the ungated ``ce_q`` flop of the record wrapper at
 the north-east corner, whose leaf lies farthest from the root. The frozen
 layout has it at 343.5 ps, and the 12% of extra wire capacitance of the kit
 update adds 9.4 ps.
+
+With the workload activity of the ECO's sign-off run, the ECO's standard cells
+take 17.65 mW in func at TT (sequential 7.61, clock 5.96, combinational 4.07
+mW), against 22.0 mW in release 1.0's ECO and the limit of 19.8 mW.

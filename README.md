@@ -57,7 +57,7 @@ clock tree stage from `80633d5`
 | Clock skew at SS | at most 60 ps | 75.6 ps (ECO 74.7 ps) | 67.0 ps, missed (54.8 ps at TT); ECO 68.3 ps, missed |
 | Mean arrival at SS | 310 +/- 10 ps | 305.3 ps (ECO 310.5 ps) | 301.7 ps |
 | Latest sink at SS | at most 350 ps | 341.0 ps (ECO 345.3 ps) | 343.5 ps; ECO 352.9 ps, missed |
-| Standard-cell power, func at TT | 19.5 mW frozen, 19.8 mW ECO | 21.65 mW (ECO 22.0 mW) | 17.29 mW (sequential 7.58, clock 5.87, combinational 3.84) |
+| Standard-cell power, func at TT | 19.5 mW frozen, 19.8 mW ECO | 21.65 mW (ECO 22.0 mW) | 17.29 mW (sequential 7.58, clock 5.87, combinational 3.84); ECO 17.65 mW |
 | SLVT share | at most 25% | 21.0% | 23.0% |
 | Outline and macros | unchanged | 248.832 x 155.520 um | same outline and macro places |
 | Setup at SS, sign-off | 79 ps frozen target | +87.2 ps; +59.8 ps after the kit-update trial | +86.9 ps; +50.0 ps after the trial (`make eco-trial` passes) |
@@ -86,16 +86,16 @@ Its own ECO check passes (0 `xp33` left, 35 cells changed besides the swaps,
 0.05%), and so does its cell report (69,715 cells, 3,436 hold buffers, SLVT
 23.0%). Its clock report at SS fails: mean 309.0 ps, skew 68.3 ps, and the
 latest sink at 352.9 ps, over the specification's 350 ps. Its views are
-committed, and its sign-off run had not ended when these figures were written,
-so its power on the workload is not measured yet.
+committed. Its sign-off run had not ended when these figures were written, and
+its standard cells take 17.65 mW in func at TT on that run's workload activity
+(`scripts/power_units.tcl`), against the limit of 19.8 mW.
 
 The skew misses its target because the SRAM clock pins arrive 5 to 25 ps ahead
 of the register mean on extracted wires, where the clock tree stage's estimate
 put them within 6.2 ps of its aim. It stands in `signoff/pending`
 (`clock-report`). Open for release 1.1: the register check, the skew, the
-ECO's sign-off and its power on the workload, `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout, and the release runs with
-`--release`.
+ECO's sign-off, `make signoff SIGNOFF_ARGS=--record` from a clean checkout,
+and the release runs with `--release`.
 
 ### Release 1.0.1
 
