@@ -275,3 +275,25 @@ update adds 9.4 ps.
 With the workload activity of the ECO's sign-off run, the ECO's standard cells
 take 17.65 mW in func at TT (sequential 7.61, clock 5.96, combinational 4.07
 mW), against 22.0 mW in release 1.0's ECO and the limit of 19.8 mW.
+
+9. Next
+=======
+
+The following changes are planned for the next build of release 1.1, each at
+a cause found above.
+
+- Register check: drive the record's marker bit (bit 32 of each record word)
+  as a constant in ``u_fit`` instead of from ``record_even_q[32]``, so that
+  synthesis and the RTL agree on it. The bench and the review row P1 cover
+  the wrappers. This changes the RTL, and every stage runs again.
+- Skew at SS: aim the SRAM clock pins at the register mean on the extracted
+  arrival rather than on the placement estimate, which read their nets 5 to
+  25 ps late, for example by the SRAM delay buffers' count taken from the
+  global-route parasitics. Hang the ungated record wrapper flops (``ce_q``,
+  ``read_q``) on a leaf nearer the root, since they set the latest sink and
+  the ECO's 352.9 ps.
+- Clock tree stage: match the builder's delay buffers by the last part of
+  their names, and remove a clock buffer that drives nothing whatever its
+  name.
+- Then ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, and the
+  release runs of both configurations with ``--release``.
