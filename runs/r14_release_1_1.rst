@@ -272,6 +272,17 @@ the north-east corner, whose leaf lies farthest from the root. The frozen
 layout has it at 343.5 ps, and the 12% of extra wire capacitance of the kit
 update adds 9.4 ps.
 
+The ECO's sign-off run, ``signoff run signoff/scd_eco.toml --record -j 8``,
+took 65 minutes and ended::
+
+    FAIL  rtl          5 of 6 items passed, 3827 s
+            fail registers: 4 of 10329 registers' next states differ from the RTL: u_rec_sram0.wdata_q[32], u_rec_sram1.wdata_q[32], u_rec_sram2.wdata_q[32], u_rec_sram3.wdata_q[32]
+    SIGNOFF FAIL scd_eco (not signed off): 30 passed; failed: rtl; not applicable: antenna, levels, record
+
+The four registers and their cause are those of the frozen layout (section
+6). Every other check passed, among them ``frozen`` (logic, pins, pin order
+and outline kept), ``faults`` (the planted ``xp33`` cell is found),
+``slack`` (setup +51.3 ps at SS, hold +12.8 ps at FF) and ``ir`` (VDD 1.92%).
 With the workload activity of the ECO's sign-off run, the ECO's standard cells
 take 17.65 mW in func at TT (sequential 7.61, clock 5.96, combinational 4.07
 mW), against 22.0 mW in release 1.0's ECO and the limit of 19.8 mW.

@@ -39,4 +39,5 @@ Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Ove
 13    tree trial, run 12 place  2153491     n/a        n/a        n/a        n/a         n/a        n/a         n/a
 14    tree stopped, 400 ps      2153491     n/a        n/a        n/a        n/a         n/a        n/a         n/a
 14    sign-off, frozen          80633d5     +86.9      0          +10.6      0           0          69,687      9,129
+14    sign-off, ECO             80633d5     +51.3      0          +12.8      0           0          69,715      9,134
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================

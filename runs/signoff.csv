@@ -16,16 +16,16 @@ scd,timed_endpoints,45008
 scd,wire_length_um,366979
 scd_eco,bench_cycles,284845
 scd_eco,bench_px_per_cycle,4
-scd_eco,cell_area_um2,9735.49
+scd_eco,cell_area_um2,9134.36
 scd_eco,core_area_um2,36970.2
 scd_eco,die_area_um2,38698.4
 scd_eco,excepted_endpoints,1880
 scd_eco,exceptions,10
-scd_eco,hold_slack_ns,0.012926
+scd_eco,hold_slack_ns,0.012759
 scd_eco,max_delays_ns,1
 scd_eco,period_ns,1
-scd_eco,power_mw,65.4634
-scd_eco,setup_slack_ns,0.048521
-scd_eco,synth_cells,65408
-scd_eco,timed_endpoints,44928
-scd_eco,wire_length_um,366464
+scd_eco,power_mw,61.0753
+scd_eco,setup_slack_ns,0.051293
+scd_eco,synth_cells,65474
+scd_eco,timed_endpoints,45008
+scd_eco,wire_length_um,367071

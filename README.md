@@ -86,15 +86,18 @@ Its own ECO check passes (0 `xp33` left, 35 cells changed besides the swaps,
 0.05%), and so does its cell report (69,715 cells, 3,436 hold buffers, SLVT
 23.0%). Its clock report at SS fails: mean 309.0 ps, skew 68.3 ps, and the
 latest sink at 352.9 ps, over the specification's 350 ps. Its views are
-committed. Its sign-off run had not ended when these figures were written, and
-its standard cells take 17.65 mW in func at TT on that run's workload activity
-(`scripts/power_units.tcl`), against the limit of 19.8 mW.
+committed. Its sign-off run, `signoff run signoff/scd_eco.toml --record -j 8`,
+ended with `SIGNOFF FAIL scd_eco (not signed off): 30 passed; failed: rtl` on
+the same four registers, with setup +51.3 ps at SS, hold +12.8 ps at FF,
+`frozen` passed (logic, pins, pin order and outline kept) and IR drop VDD
+1.92%. Its standard cells take 17.65 mW in func at TT on that run's workload
+activity (`scripts/power_units.tcl`), against the limit of 19.8 mW.
 
 The skew misses its target because the SRAM clock pins arrive 5 to 25 ps ahead
 of the register mean on extracted wires, where the clock tree stage's estimate
 put them within 6.2 ps of its aim. It stands in `signoff/pending`
-(`clock-report`). Open for release 1.1: the register check, the skew, the
-ECO's sign-off, `make signoff SIGNOFF_ARGS=--record` from a clean checkout,
+(`clock-report`). Open for release 1.1: the register check of both designs, the skew, the
+ECO's latest sink, `make signoff SIGNOFF_ARGS=--record` from a clean checkout,
 and the release runs with `--release`.
 
 ### Release 1.0.1
