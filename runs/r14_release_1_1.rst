@@ -265,6 +265,10 @@ Check                          Result
 ``clock-report``               fails at SS: mean 309.0 ps, latest sink
                                352.9 ps (``u_rec_sram3/ce_q``) over 350 ps,
                                skew 68.3 ps; TT and FF pass
+``check-scan``                 pass, all 16 chains
+``power-report``               pass, after the sign-off run
+``breakdown``                  pass, 17.65 mW against 19.8 mW, after the
+                               sign-off run
 =============================  ==============================================
 
 The ECO's latest sink is the ungated ``ce_q`` flop of the record wrapper at
