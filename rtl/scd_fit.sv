@@ -663,7 +663,8 @@ module scd_fit (
   logic        update;
   logic        fade;
   logic [63:0] record_new;
-  logic [63:0] record_even_q;
+  logic [62:0] record_even_q;
+  logic [63:0] record_even;
   logic        record_read;
   logic        record_write;
   logic [1:0]  record_bank;
@@ -673,11 +674,15 @@ module scd_fit (
   assign fade       = ctx_ref_valid & ~flat_s3_q & previous_ok_q & residual_ok_q & step_ok_q & tolerance_ok_q & me_ok_q;
   assign record_new = {me_s3_q, r_q, flat_s3_q, 1'b1, o_q, g_s3_q};
 
+  // The even block's record is held without its marker bit (bit 32, a
+  // constant 1), which is put back when the pair is written.
   always_ff @(posedge fit_clk) begin
     if (update & ~odd_s3_q) begin
-      record_even_q <= record_new;
+      record_even_q <= {record_new[63:33], record_new[31:0]};
     end
   end
+
+  assign record_even = {record_even_q[62:32], 1'b1, record_even_q[31:0]};
 
   // The read of an even block and the write after an odd block fall in
   // different phases, so they never meet on one macro.
@@ -698,10 +703,10 @@ module scd_fit (
   assign rec1_addr  = record_address;
   assign rec2_addr  = record_address;
   assign rec3_addr  = record_address;
-  assign rec0_wdata = {record_new, record_even_q};
-  assign rec1_wdata = {record_new, record_even_q};
-  assign rec2_wdata = {record_new, record_even_q};
-  assign rec3_wdata = {record_new, record_even_q};
+  assign rec0_wdata = {record_new, record_even};
+  assign rec1_wdata = {record_new, record_even};
+  assign rec2_wdata = {record_new, record_even};
+  assign rec3_wdata = {record_new, record_even};
 
   // ==========================================================================
   // Slot 3: frame counts
