@@ -79,10 +79,12 @@ proc centre {box} {
 # The builder pads every branch to its latest one with delay buffers in
 # series. With the SRAM wrapper gates it put nine in front of the ungated
 # registers and set the mean arrival 45 ps over the target (run 14). They are
-# taken out here, and the branches are balanced to the target below.
+# taken out here, and the branches are balanced to the target below. The
+# builder names them after the module of their first load, so the match is on
+# the last part of the name: run 14 kept eight, such as u_regs/delaybuf_*.
 set removed 0
 foreach inst [$block getInsts] {
-    if {![string match delaybuf* [$inst getName]]} {
+    if {![regexp {(^|/)delaybuf[^/]*$} [$inst getName]]} {
         continue
     }
     set input  [[$inst findITerm A] getNet]
@@ -231,17 +233,33 @@ for {set round 0} {$round < 12} {incr round} {
     }
 }
 
-# A buffer left without a load goes, with its net.
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
-            puts "Removed [$inst getName], which drives nothing"
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
+# A buffer left without a load goes, with its net, until none is left: the
+# removal can leave its driver without a load in turn. Run 14 kept
+# u_hist_sram1/u_request_gate/delaybuf_25_clk, which drove nothing.
+proc remove_unloaded_buffers {block} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
+                puts "Removed [$inst getName], which drives nothing"
+                odb::dbInst_destroy $inst
+                if {$output ne "NULL"} {
+                    odb::dbNet_destroy $output
+                }
+                incr removed
+                set found 1
+            }
         }
     }
+    return $removed
 }
+remove_unloaded_buffers $block
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -311,12 +329,16 @@ for {set round 0} {$round < 6} {incr round} {
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Early sinks
+# Outlying sinks
 # ----------------------------------------------------------------------------
 # A few registers hang alone on a buffer of an upper level and are clocked
 # 30 ps and more ahead of the rest (u_fit/o_q[7] and five ungated flops in
-# run 12). Each register that far ahead of the target moves to the
-# nearest leaf net of its own branch whose sinks are within the tolerance.
+# run 12). Others hang on small leaves far from their buffer and come late:
+# the record wrappers' ce_q and read_q, two to four on a leaf, were the
+# latest sinks of run 14, 40 ps over the register mean on extracted wires.
+# Each register more than the sink tolerance from the target moves to the
+# nearest leaf net of its own branch whose sinks are within the branch
+# tolerance and which has room for it.
 proc domain_leaves {net} {
     set leaves [dict create]
     set nets   [list $net]
@@ -354,24 +376,29 @@ foreach gate $gates {
 set moved 0
 foreach domain $domains {
     set leaves [domain_leaves $domain]
-    set fitting {}
-    set early   {}
+    set fitting  {}
+    set outlying {}
+    array unset room
     dict for {name iterms} $leaves {
         set arrivals [lmap iterm $iterms {pin_arrival $iterm}]
         set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         if {abs($mean - $reference) <= $clock_branch_tolerance && [llength $iterms] < $clock_cluster_size} {
             lappend fitting [$block findNet $name]
+            set room($name) [expr {$clock_cluster_size - [llength $iterms]}]
         }
         foreach iterm $iterms arrival $arrivals {
-            if {$reference - $arrival > $clock_sink_tolerance} {
-                lappend early $iterm
+            if {abs($arrival - $reference) > $clock_sink_tolerance} {
+                lappend outlying $iterm
             }
         }
     }
-    foreach iterm $early {
+    foreach iterm $outlying {
         lassign [centre [[$iterm getInst] getBBox]] sink_x sink_y
         set nearest ""
         foreach leaf $fitting {
+            if {$room([$leaf getName]) < 1 || $leaf eq [$iterm getNet]} {
+                continue
+            }
             lassign [centre [[driver_of $leaf] getBBox]] x y
             set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
             if {$nearest eq "" || $distance < $best} {
@@ -385,16 +412,13 @@ foreach domain $domains {
         set old [$iterm getNet]
         $iterm disconnect
         $iterm connect $nearest
+        incr room([$nearest getName]) -1
         puts [format "Moved %-44s from %s to %s" [[$iterm getInst] getName] [$old getName] [$nearest getName]]
         incr moved
-        set driver [driver_of $old]
-        if {[llength [$old getITerms]] == 1 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $old
-        }
     }
 }
-puts "Moved $moved early sinks"
+puts "Moved $moved outlying sinks"
+remove_unloaded_buffers $block
 
 # ----------------------------------------------------------------------------
 # Mean arrival

@@ -36,6 +36,115 @@ estimate_parasitics -placement
 read_parasitics $build_dir/7_route.spef
 
 set report [open $build_dir/reports/route_repair.txt w]
+
+# Cells as routed, to find the changed ones afterwards. The trim and the
+# repairs below edit the database inside one incremental global route.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# SRAM clock trim
+# ----------------------------------------------------------------------------
+# The clock tree stage aims each SRAM clock pin at the register target on
+# placement estimates. On extracted wires run 14 clocked the record and
+# accumulator SRAMs 17 to 29 ps and the histogram SRAMs 8 to 13 ps ahead of
+# the register mean at SS, and the earliest of them set the skew (67 ps
+# against 60). Here each SRAM pin more than the branch tolerance ahead of the
+# register mean, both read on the routed wires, gets a buffer in front of
+# it, one a round. A buffer's delay is read as the change in the placement
+# estimate, which the extracted arrival then takes up. The net that fed the
+# pin is renamed, so that the routed parasitics, which no longer fit it, are
+# not read for it again.
+proc sink_late_arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+
+set register_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match */u_macro/* $name]} {
+        lappend register_pins $name
+    }
+}
+if {![llength $register_pins]} {
+    error "no register clock pins of clk"
+}
+proc register_mean {pins} {
+    set total 0.0
+    foreach name $pins {
+        set total [expr {$total + [sink_late_arrival $name]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_clock_pins [$inst getName]/$sram_clock_pin
+    }
+}
+set register_mean [register_mean $register_pins]
+set sram_offset [dict create]
+foreach name $sram_clock_pins {
+    dict set sram_offset $name [expr {[sink_late_arrival $name] - $register_mean}]
+}
+puts $report "SRAM clock trim (extracted, late arrival at SS against the register mean)"
+puts $report [format "  %-34s %10.1f ps" "register mean" $register_mean]
+
+set units [$block getDefUnits]
+set trim_index 0
+set trim_buffers {}
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+    set early {}
+    dict for {name offset} $sram_offset {
+        if {$offset < -$clock_branch_tolerance} {
+            lappend early $name
+        }
+    }
+    if {![llength $early]} {
+        break
+    }
+    set estimate_before [dict create]
+    foreach name $early {
+        dict set estimate_before $name [sink_late_arrival $name]
+        set pin    [$block findITerm $name]
+        set net    [$pin getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "no driver of the clock net at $name"
+        }
+        lassign [$driver getLocation] x y
+        insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins $name] \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name clkbuf_sram_trim_$trim_index -net_name clknet_sram_trim_$trim_index
+        $net rename clknet_sram_trim_in_$trim_index
+        lappend trim_buffers clkbuf_sram_trim_$trim_index
+        incr trim_index
+    }
+    estimate_parasitics -placement
+    foreach name $early {
+        set delay [expr {[sink_late_arrival $name] - [dict get $estimate_before $name]}]
+        set offset [expr {[dict get $sram_offset $name] + $delay}]
+        puts [format "Round %d SRAM %-28s buffer %5.1f ps, now %6.1f ps from the register mean" \
+                  $round $name $delay $offset]
+        dict set sram_offset $name $offset
+    }
+}
+dict for {name offset} $sram_offset {
+    puts $report [format "  %-34s %10.1f ps" $name $offset]
+}
+puts $report [format "  %-34s %10d" "trim buffers" [llength $trim_buffers]]
+estimate_parasitics -placement
+read_parasitics $build_dir/7_route.spef
 proc slack_lines {report title} {
     puts $report $title
     puts $report [format "  %-34s %10.1f ps" "setup WNS at SS" [sta::worst_slack -max -corner ss]]
@@ -49,12 +158,6 @@ slack_lines $report "Before repair (extracted)"
 # Repair
 # ----------------------------------------------------------------------------
 # Changed nets are estimated from placement until they are routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_buffer_removal
 repair_hold_by_class $repair_hold_margin $repair_scan_hold_margin -setup_margin $hold_setup_guard \

@@ -87,8 +87,11 @@ set cap_margin       20
 # against 69 ps with the builder's own clustering). The root buffer is sized
 # from the list to the mean arrival target. Times are in ps at SS: the mean
 # over the register clock pins, and the latest sink. The placement estimate
-# of the mean read 25 ps above the extracted one (318 against 294 ps), and
-# the global route's 22 ps above it.
+# of the mean read 25 ps above the extracted one in run 08 (318 against
+# 294 ps), and 33.5 ps above it in run 14 (335.2 against 301.7 ps), whose
+# ECO then read 7.3 ps later than the frozen layout. The offset of 30 ps aims
+# the frozen layout at about 306 ps, so that it and its ECO both stay inside
+# the window of 300 to 320 ps.
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_root_stages      2
@@ -105,7 +108,7 @@ set clock_branch_tolerance 8
 
 set clock_arrival_target   310
 set clock_arrival_window   10
-set clock_estimate_offset  25
+set clock_estimate_offset  30
 set clock_latency_limit    350
 set clock_skew_limit       80
 
