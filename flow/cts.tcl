@@ -326,6 +326,34 @@ for {set round 0} {$round < 6} {incr round} {
         break
     }
 }
+
+# The wrapper's free-running flops, ce_q and read_q, sit beside the macro's
+# pin wall, far from every leaf of the ungated tree. The record wrappers'
+# were the latest sinks of run 14, 40 ps over the register mean, and moved
+# to far leaves in run 15 they came 40 to 60 ps late with a clock slew of
+# 140 ps against the limit of 60 ps. They hang on their SRAM's clock net,
+# which is balanced to the target and ends next to them.
+set wrapper_flops 0
+set free_sinks [branch_sinks [[$block findBTerm clk] getNet]]
+foreach pin $sram_pins {
+    set wrapper [file dirname [[$pin getInst] getName]]
+    foreach sink $free_sinks {
+        if {[string first "$wrapper/" $sink] != 0} {
+            continue
+        }
+        set inst  [$block findInst [file dirname $sink]]
+        set iterm [$inst findITerm [file tail $sink]]
+        set old   [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [$pin getNet]
+        puts [format "Wrapper flop %-36s from %s to %s" [$inst getName] [$old getName] [[$pin getNet] getName]]
+        incr wrapper_flops
+    }
+}
+if {$wrapper_flops != 2 * [llength $sram_pins]} {
+    error "$wrapper_flops free-running wrapper flops found, against two for each of [llength $sram_pins] SRAMs"
+}
+remove_unloaded_buffers $block
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -333,12 +361,18 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # A few registers hang alone on a buffer of an upper level and are clocked
 # 30 ps and more ahead of the rest (u_fit/o_q[7] and five ungated flops in
-# run 12). Others hang on small leaves far from their buffer and come late:
-# the record wrappers' ce_q and read_q, two to four on a leaf, were the
-# latest sinks of run 14, 40 ps over the register mean on extracted wires.
+# run 12). Others hang on small leaves far from the rest and come late: the
+# record wrappers' ce_q and read_q, two to four on a leaf, were the latest
+# sinks of run 14, 40 ps over the register mean on extracted wires.
+#
 # Each register more than the sink tolerance from the target moves to the
 # nearest leaf net of its own branch whose sinks are within the branch
-# tolerance and which has room for it.
+# tolerance, which has room for it and whose buffer lies within the move
+# distance. Run 15 moved sinks without that bound, up to the far side of the
+# core, and the leaves that took them came 30 to 60 ps late on extracted
+# wires. After all moves the estimate is read again: a leaf that took sinks
+# and now has a sink beyond the sink tolerance gives all of them back, and a
+# moved sink that lies farther from the target than before goes back.
 proc domain_leaves {net} {
     set leaves [dict create]
     set nets   [list $net]
@@ -366,6 +400,7 @@ proc pin_arrival {iterm} {
 }
 
 set clock_sink_tolerance 20
+set clock_move_distance  [expr {round(2 * $clock_cluster_diameter * $units)}]
 
 estimate_parasitics -placement
 set reference $target
@@ -373,7 +408,7 @@ set domains   [list [[$block findBTerm clk] getNet]]
 foreach gate $gates {
     lappend domains [[$gate findITerm GCLK] getNet]
 }
-set moved 0
+set moves {}
 foreach domain $domains {
     set leaves [domain_leaves $domain]
     set fitting  {}
@@ -388,11 +423,12 @@ foreach domain $domains {
         }
         foreach iterm $iterms arrival $arrivals {
             if {abs($arrival - $reference) > $clock_sink_tolerance} {
-                lappend outlying $iterm
+                lappend outlying [list $iterm $arrival]
             }
         }
     }
-    foreach iterm $outlying {
+    foreach entry $outlying {
+        lassign $entry iterm arrival
         lassign [centre [[$iterm getInst] getBBox]] sink_x sink_y
         set nearest ""
         foreach leaf $fitting {
@@ -401,23 +437,99 @@ foreach domain $domains {
             }
             lassign [centre [[driver_of $leaf] getBBox]] x y
             set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
-            if {$nearest eq "" || $distance < $best} {
+            if {$distance <= $clock_move_distance && ($nearest eq "" || $distance < $best)} {
                 set nearest $leaf
                 set best    $distance
             }
         }
         if {$nearest eq ""} {
+            puts [format "Kept  %-44s %6.1f ps from the target, no fitting leaf near" \
+                      [[$iterm getInst] getName] [expr {$arrival - $reference}]]
             continue
         }
         set old [$iterm getNet]
         $iterm disconnect
         $iterm connect $nearest
         incr room([$nearest getName]) -1
-        puts [format "Moved %-44s from %s to %s" [[$iterm getInst] getName] [$old getName] [$nearest getName]]
-        incr moved
+        lappend moves [list $iterm $old $nearest $arrival]
     }
 }
-puts "Moved $moved outlying sinks"
+
+# Checked on the estimate after all moves
+estimate_parasitics -placement
+set refused [dict create]
+foreach move $moves {
+    lassign $move iterm old new arrival
+    if {[dict exists $refused [$new getName]]} {
+        continue
+    }
+    foreach sink [$new getITerms] {
+        if {[$sink isInputSignal] && abs([pin_arrival $sink] - $reference) > $clock_sink_tolerance} {
+            dict set refused [$new getName] 1
+            break
+        }
+    }
+}
+set moved 0
+set returned 0
+foreach move $moves {
+    lassign $move iterm old new arrival
+    set name [[$iterm getInst] getName]
+    if {![dict exists $refused [$new getName]] && abs([pin_arrival $iterm] - $reference) < abs($arrival - $reference)} {
+        puts [format "Moved %-44s from %s to %s, %6.1f ps from the target before" \
+                  $name [$old getName] [$new getName] [expr {$arrival - $reference}]]
+        incr moved
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $old
+    puts [format "Returned %-41s to %s" $name [$old getName]]
+    incr returned
+}
+puts "Moved $moved outlying sinks, returned $returned"
+
+# A leaf whose sinks come on average more than the sink tolerance late takes
+# its clock one buffer level higher, from the input of the buffer that
+# drives it, where that brings it nearer the target, as a late gate does in
+# the branch balance.
+proc leaf_offset {iterms reference} {
+    set arrivals [lmap iterm $iterms {pin_arrival $iterm}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $reference}]
+}
+set raised_leaves 0
+foreach domain $domains {
+    estimate_parasitics -placement
+    dict for {name iterms} [domain_leaves $domain] {
+        if {[leaf_offset $iterms $reference] <= $clock_sink_tolerance} {
+            continue
+        }
+        set leaf_buffer [driver_of [$block findNet $name]]
+        if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+            continue
+        }
+        set input  [$leaf_buffer findITerm A]
+        set upper  [$input getNet]
+        set driver [driver_of $upper]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        estimate_parasitics -placement
+        set before [leaf_offset $iterms $reference]
+        $input disconnect
+        $input connect [[$driver findITerm A] getNet]
+        estimate_parasitics -placement
+        set after [leaf_offset $iterms $reference]
+        if {abs($after) < abs($before)} {
+            puts [format "Raised leaf %-32s %6.1f ps from the target, now %6.1f ps" $name $before $after]
+            incr raised_leaves
+        } else {
+            $input disconnect
+            $input connect $upper
+            puts [format "Kept leaf %-34s %6.1f ps from the target, %6.1f ps raised" $name $before $after]
+        }
+    }
+}
+puts "Raised $raised_leaves late leaves"
 remove_unloaded_buffers $block
 
 # ----------------------------------------------------------------------------

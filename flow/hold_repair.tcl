@@ -39,3 +39,42 @@ proc repair_hold_by_class {hold_margin scan_margin args} {
         error "scan inputs still held out of hold timing"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Leftover hold endpoints
+# ----------------------------------------------------------------------------
+# repair_timing -hold can leave a few endpoints under the margin
+# (RSZ-0064): in run 15, scan_in[14] to the first flop of its chain, whose
+# input buffer drives a long wire, stayed at 6 ps at FF. Each endpoint still
+# under the target at FF whose setup slack at SS leaves room gets one delay
+# cell in front of its pin. The caller times the result again.
+proc mend_hold_leftovers {target setup_floor cell prefix} {
+    set block [ord::get_db_block]
+    set units [$block getDefUnits]
+    set pins  {}
+    foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $target] {
+        lappend pins [get_property $path endpoint]
+    }
+    set mended 0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set name  [get_full_name $pin]
+        set hold  [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
+        set setup [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+        if {$setup < $setup_floor} {
+            puts [format "Hold %-50s %6.1f ps left: setup slack %.1f ps leaves no room" $name $hold $setup]
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name ${prefix}_$mended -net_name ${prefix}_net_$mended
+        puts [format "Hold %-50s %6.1f ps, mended by %s" $name $hold ${prefix}_$mended]
+        incr mended
+    }
+    return $mended
+}

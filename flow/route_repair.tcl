@@ -54,10 +54,10 @@ global_route -start_incremental
 # the register mean at SS, and the earliest of them set the skew (67 ps
 # against 60). Here each SRAM pin more than the branch tolerance ahead of the
 # register mean, both read on the routed wires, gets a buffer in front of
-# it, one a round. A buffer's delay is read as the change in the placement
-# estimate, which the extracted arrival then takes up. The net that fed the
-# pin is renamed, so that the routed parasitics, which no longer fit it, are
-# not read for it again.
+# it and of the wrapper flops on its net, one a round. A buffer's delay is
+# read as the change in the placement estimate, which the extracted arrival
+# then takes up. The net that fed the pin is renamed, so that the routed
+# parasitics, which no longer fit it, are not read for it again.
 proc sink_late_arrival {name} {
     return [get_property [get_pins $name] arrival_max_rise]
 }
@@ -123,7 +123,14 @@ for {set round 0} {$round < 4} {incr round} {
             error "no driver of the clock net at $name"
         }
         lassign [$driver getLocation] x y
-        insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins $name] \
+        # The wrapper's free-running flops on the same net stay with it.
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        insert_buffer -buffer_cell $clock_branch_buffer -load_pins $loads \
             -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
             -buffer_name clkbuf_sram_trim_$trim_index -net_name clknet_sram_trim_$trim_index
         $net rename clknet_sram_trim_in_$trim_index
@@ -155,97 +162,141 @@ proc slack_lines {report title} {
 slack_lines $report "Before repair (extracted)"
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair rounds
 # ----------------------------------------------------------------------------
-# Changed nets are estimated from placement until they are routed again.
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 \
-    -skip_pin_swap -skip_buffer_removal
-repair_hold_by_class $repair_hold_margin $repair_scan_hold_margin -setup_margin $hold_setup_guard \
-    -skip_pin_swap -skip_buffer_removal
+# Changed nets are estimated from placement until they are routed again, and
+# the placement estimate of a changed net can read well under its routed
+# wire. In run 15 one round took setup at SS from +61.3 to +88.1 ps on that
+# estimate and left +66.3 ps once the changed nets were routed and
+# extracted. A round routes its changes, extracts the whole layout and
+# judges the result there. A second round in the same session stopped in
+# setup repair (RSZ-0074, no tree from the global routes of a net): the
+# incremental global route started on a database that detailed routing has
+# finished does not hold every route. Until each round runs in a session of
+# its own, the stage runs one round.
+set repair_rounds      1
+set round_setup_target [expr {$frozen_setup_target + 3}]
+set round_hold_target  11
+set hold_mend_cell        HB2xp67_ASAP7_75t_R
+set hold_mend_setup_floor 150
 
-# Cells that kept their master stay where they are, so only new and resized
-# cells are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Route the changed nets again
-# ----------------------------------------------------------------------------
-set added 0
-set resized 0
-set moved 0
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        incr added
-    } else {
-        lassign [dict get $before $name] master location
-        if {$master ne [[$inst getMaster] getName]} {
-            incr resized
-        } elseif {$location ne [$inst getLocation]} {
-            incr moved
+proc changed_cells_reroute {block before} {
+    set counts   [dict create added 0 resized 0 moved 0 removed 0]
+    set rerouted [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            dict incr counts added
         } else {
-            continue
+            lassign [dict get $before $name] master location
+            if {$master ne [[$inst getMaster] getName]} {
+                dict incr counts resized
+            } elseif {$location ne [$inst getLocation]} {
+                dict incr counts moved
+            } else {
+                continue
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
+                continue
+            }
+            dict set rerouted [$net getName] 1
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-            continue
+    dict for {name entry} $before {
+        if {[$block findInst $name] eq "NULL"} {
+            dict incr counts removed
         }
-        dict set rerouted [$net getName] 1
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    }
+    dict set counts nets [dict size $rerouted]
+    return $counts
+}
+
+set totals [dict create added 0 resized 0 moved 0 removed 0 nets 0]
+define_process_corner -ext_model_index 0 X
+for {set round 0} {$round < $repair_rounds} {incr round} {
+    if {$round > 0} {
+        set before [dict create]
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
         }
+        global_route -start_incremental
+    }
+    repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 \
+        -skip_pin_swap -skip_buffer_removal
+    repair_hold_by_class $repair_hold_margin $repair_scan_hold_margin -setup_margin $hold_setup_guard \
+        -skip_pin_swap -skip_buffer_removal
+    mend_hold_leftovers $round_hold_target $hold_mend_setup_floor $hold_mend_cell hold_mend_r$round
+
+    # Cells that kept their master stay where they are, so only new and
+    # resized cells are legalized.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Route the changed nets again
+    set counts [changed_cells_reroute $block $before]
+    puts "round $round: added [dict get $counts added], removed [dict get $counts removed],\
+          resized [dict get $counts resized], moved [dict get $counts moved] cells;\
+          rerouting [dict get $counts nets] nets"
+    dict for {key value} $counts {
+        dict incr totals $key $value
+    }
+    set_routing_layers \
+        -signal $min_routing_layer-$max_routing_layer \
+        -clock  $min_clock_routing_layer-$max_clock_routing_layer
+    global_route -end_incremental \
+        -congestion_report_file $build_dir/reports/congestion_route_repair.rpt
+    detailed_route \
+        -output_drc $build_dir/reports/route_repair_drc.rpt \
+        -verbose    1
+
+    # The whole layout extracted, the changed nets estimated no longer
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/7_repair.spef
+    estimate_parasitics -placement
+    read_parasitics $build_dir/7_repair.spef
+
+    set setup [sta::worst_slack -max -corner ss]
+    set hold  [sta::worst_slack -min -corner ff]
+    puts $report [format "  round %d: %d added, %d resized, %d nets routed again, %d router violations" \
+                      $round [dict get $counts added] [dict get $counts resized] [dict get $counts nets] \
+                      [drt::detailed_route_num_drvs]]
+    puts $report [format "  round %d: setup WNS at SS %6.1f ps, hold WNS at FF %6.1f ps (extracted)" $round $setup $hold]
+    puts [format "Round %d extracted: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" $round $setup $hold]
+    if {$setup >= $round_setup_target && $hold >= $round_hold_target} {
+        break
     }
 }
-set removed 0
-dict for {name entry} $before {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
-    }
-}
-puts "added $added, removed $removed, resized $resized, moved $moved cells; rerouting [dict size $rerouted] nets"
-
-set_routing_layers \
-    -signal $min_routing_layer-$max_routing_layer \
-    -clock  $min_clock_routing_layer-$max_clock_routing_layer
-global_route -end_incremental \
-    -congestion_report_file $build_dir/reports/congestion_route_repair.rpt
-
-detailed_route \
-    -output_drc $build_dir/reports/route_repair_drc.rpt \
-    -verbose    1
 
 write_stage 7_repair.odb
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_repair.spef
-read_parasitics $build_dir/7_repair.spef
-
-puts $report [format "  %-34s %10d" "cells added" $added]
-puts $report [format "  %-34s %10d" "cells removed" $removed]
-puts $report [format "  %-34s %10d" "cells resized" $resized]
-puts $report [format "  %-34s %10d" "cells moved" $moved]
-puts $report [format "  %-34s %10d" "nets routed again" [dict size $rerouted]]
+puts $report [format "  %-34s %10d" "repair rounds" [expr {min($round + 1, $repair_rounds)}]]
+puts $report [format "  %-34s %10d" "cells added" [dict get $totals added]]
+puts $report [format "  %-34s %10d" "cells removed" [dict get $totals removed]]
+puts $report [format "  %-34s %10d" "cells resized" [dict get $totals resized]]
+puts $report [format "  %-34s %10d" "cells moved" [dict get $totals moved]]
+puts $report [format "  %-34s %10d" "nets routed again" [dict get $totals nets]]
 puts $report [format "  %-34s %10d" "router violations" [drt::detailed_route_num_drvs]]
 slack_lines $report "After repair (extracted)"
 close $report

@@ -37,6 +37,7 @@ CLOCK_NAMES = (
     ("clkbuf_branch_*", r"clkbuf_branch_\d+", "cts.tcl, gated branches"),
     ("clkbuf_trunk_*", r"clkbuf_trunk_\d+", "cts.tcl, register tree trunk"),
     ("clkbuf_sram_delay_*", r"clkbuf_sram_delay_\d+", "cts.tcl, SRAM clock delay"),
+    ("clkbuf_sram_trim_*", r"clkbuf_sram_trim_\d+", "route_repair.tcl, SRAM clock trim"),
     ("clkbuf_leaf_*", r"clkbuf_leaf_\d+_.+", "tree leaves"),
     ("clkbuf_regs_*", r"clkbuf_regs_\d+_.+", "register clusters"),
     ("clkbuf_<level>_*", r"clkbuf_\d+_.+", "tree levels"),
@@ -45,6 +46,7 @@ CLOCK_NAMES = (
 )
 HOLD_NAMES = (
     ("hold*", r"hold\d*", "repair_timing -hold"),
+    ("hold_mend_*", r"hold_mend_r\d+_\d+", "route_repair.tcl, leftover hold endpoints"),
 )
 REPAIR_NAMES = (
     ("rebuffer*", r"rebuffer\d*", "repair_timing -setup"),
