@@ -169,11 +169,11 @@ slack_lines $report "Before repair (extracted)"
 # wire. In run 15 one round took setup at SS from +61.3 to +88.1 ps on that
 # estimate and left +66.3 ps once the changed nets were routed and
 # extracted. A round routes its changes, extracts the whole layout and
-# judges the result there. A second round in the same session stopped in
-# setup repair (RSZ-0074, no tree from the global routes of a net): the
-# incremental global route started on a database that detailed routing has
-# finished does not hold every route. Until each round runs in a session of
-# its own, the stage runs one round.
+# judges the result there. A second round, in the same session and in a new
+# session on the repaired database alike, stopped in setup repair at
+# RSZ-0074 on u_fit/_06623_, whose global route after the first round's
+# incremental routing reaches one of its three pins (run 15 probes). Until
+# the rounds start from complete global routes, the stage runs one round.
 set repair_rounds      1
 set round_setup_target [expr {$frozen_setup_target + 3}]
 set round_hold_target  11
