@@ -56,4 +56,4 @@ The findings are listed in the following table.
    "X1", "Both resets asserted together at power-up, each at its minimum length then (``rst_n`` 32 ``clk`` cycles, ``reg_rst_n`` 8 ``reg_clk`` cycles). The register reset clears the bridge's ``xreq`` at the fourth ``reg_clk`` edge after ``reg_rst_n`` falls, up to 40 ns later, and the clear reaches the core's request detector two ``clk`` edges after that. The core left reset about 35 ns after ``rst_n`` fell, saw a random ``xreq`` and performed a register access with the bridge's random held address, data and direction. In the four-state check CTRL.ENABLE went unknown, and ``me_ready`` was unknown from 289 ns.", "high", "No RTL change. The minimum length of ``rst_n`` is 48 ``clk`` cycles, derived from the clearing of ``xreq`` (at least 40) with 8 cycles of margin, and both resets are asserted together at power-up.", "``make check-xprop`` (both resets at their minimum lengths, every flop unknown at the start, first ``reg_clk`` edge late in its period), test=reset_both", "Passed. ``make check-xprop`` passes at 48 cycles and fails at 38 and at 32. test=reset_both passes at 48 cycles."
    "P1", "A mutant that holds a wrapper's read gate open (``read_q`` stuck at 1, or the gate's enable tied high) loads ``rdata_q`` with an unchanged ``rd_out`` and changes no block output, so no testbench run fails. The sign-off mutant check cannot prove it equal, because its proof cuts out the macros.", "low", "The internal-state bench checks in every wrapper that the read gate opens exactly in the cycle after ``ce_q`` AND NOT ``we_q`` and the request gate exactly with ``ce``.", "``make check-internal``, seen to fail on copies of the RTL with each such mutant", "Passed. The check passes on the RTL and failed on copies with ``read_q`` stuck at 1, the read gate's enable tied high, the request gate's enable tied high, ``read_q``'s ``ce_q`` term stuck at 1, and the sign-off draw's survivor 15 (``~we_q`` stuck at 1 in ``u_acc_sram1``)."
    "P2", "The specification listed only the unit clock gates and said that every gate enable is ORed with its unit's ``rst_q``. The wrapper gates have no reset term.", "low", "The clock gating section lists the wrapper gates and says why they need no reset term (no flop behind them has a reset). The cell counts are written again from the final layout.", "Specification, cell report of the final layout", "Passed. The clock gating section lists the wrapper gates, and the size tables give run 14's cell report (43 clock gates)."
-   "P3", "The record's marker bit (bit 32, a constant 1) is stored in ``u_fit``'s ``record_even_q``, a register without reset. Synthesis folds it to a constant, while the RTL keeps a free start value; behind the wrapper's request gate the record wrappers' ``wdata_q[32]`` then differ between RTL and netlist from a random start, and the register check fails on 4 of 10,329 registers (run 14, frozen layout and ECO).", "low", "``record_even_q`` holds only the 63 variable bits, and the marker is put back as a constant when the word is written. The written word is unchanged.", "Testbench runs on the RTL, register check of the sign-off run", "Planned."
+   "P3", "The record's marker bit (bit 32, a constant 1) is stored in ``u_fit``'s ``record_even_q``, a register without reset. Synthesis folds it to a constant, while the RTL keeps a free start value; behind the wrapper's request gate the record wrappers' ``wdata_q[32]`` then differ between RTL and netlist from a random start, and the register check fails on 4 of 10,329 registers (run 14, frozen layout and ECO).", "low", "``record_even_q`` holds only the 63 variable bits, and the marker is put back as a constant when the word is written. The written word is unchanged.", "Testbench runs on the RTL, register check of the sign-off run", "Passed. The sign-off bench passed on the RTL, and run 15's frozen sign-off run passed the register check on every register (its ECO is not built yet)."

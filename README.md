@@ -42,27 +42,51 @@ functional margin of 20 ps, and the 2,232 ungated SRAM wrapper flops took
   ordered again by clock leaf, and shift paths are repaired to a hold margin
   of their own (14 ps on the estimate, 12 ps extracted).
 
+Run 15 built the frozen design again at `faa97fd`
+([runs/r15_release_1_1.rst](runs/r15_release_1_1.rst)), with three changes
+that run 14 called for: the record's marker bit is written as a constant in
+the RTL (`8b9ee6c`, design review P3), the clock tree stage moves registers
+that lie more than 20 ps from its target to another leaf, and the route
+repair trims each SRAM clock pin to the register mean on the routed wires
+(`faa97fd`). Its frozen sign-off run, `make signoff-frozen THREADS=8
+SIGNOFF_ARGS=--record`, ended with `SIGNOFF FAIL scd (not signed off): 27
+passed; failed: rtl, clocks`. The register check now passes on every
+register; the `rtl` check failed only on the pending row that the fix made
+stale, and the row is removed. The `clocks` check fails the clock slew limit
+at TT (140.2 ps against 60 ps at `u_rec_sram1/ce_q`): the stage had moved
+the record wrapper flops, and 60 `u_hist` flops, to leaves far across the
+core, which came 30 to 60 ps late. The SRAM clock pins lay within 6.5 ps of
+the register mean, but the skew at SS rose to 73.3 ps and the latest sink to
+368.7 ps. Route repair ended at +66.3 ps of setup, under the frozen target of
+79 ps, and hold at FF at 6.0 ps on `scan_in[14]`, under the 10 ps margin. The
+ECO was not built on run 15. The clock tree stage and the route repair have
+been changed since, at these causes, and tried on run 15's databases in a
+scratch copy only; the record gives the figures. Release 1.1 stays open:
+the third attempt at the skew, the frozen setup target and hold margin, the
+ECO, `make signoff SIGNOFF_ARGS=--record` from a clean checkout, and the
+release runs.
+
 Run 14 built the frozen design from an empty `build/` at `2153491`, with its
 clock tree stage from `80633d5`
 ([runs/r14_release_1_1.rst](runs/r14_release_1_1.rst)). The commits after
 `80633d5` change own checks and documents only. Its figures against release
 1.0's are given in the following table.
 
-| Target of release 1.1 | Limit | Release 1.0 (runs 09, 11) | Run 14, frozen |
-|---|---|---|---|
-| Hold buffers, frozen | at most 4,000 | 9,538 | 3,435 (`make breakdown`) |
-| of them on the scan chains | at most 2,000 | 7,992 | 451 |
-| Placed standard cells | below 75,486 | 75,486 | 69,687 |
-| Cell area | below 9,731 um2 | 9,731 um2 | 9,129 um2 |
-| Clock skew at SS | at most 60 ps | 75.6 ps (ECO 74.7 ps) | 67.0 ps, missed (54.8 ps at TT); ECO 68.3 ps, missed |
-| Mean arrival at SS | 310 +/- 10 ps | 305.3 ps (ECO 310.5 ps) | 301.7 ps |
-| Latest sink at SS | at most 350 ps | 341.0 ps (ECO 345.3 ps) | 343.5 ps; ECO 352.9 ps, missed |
-| Standard-cell power, func at TT | 19.5 mW frozen, 19.8 mW ECO | 21.65 mW (ECO 22.0 mW) | 17.29 mW (sequential 7.58, clock 5.87, combinational 3.84); ECO 17.65 mW |
-| SLVT share | at most 25% | 21.0% | 23.0% |
-| Outline and macros | unchanged | 248.832 x 155.520 um | same outline and macro places |
-| Setup at SS, sign-off | 79 ps frozen target | +87.2 ps; +59.8 ps after the kit-update trial | +86.9 ps; +50.0 ps after the trial (`make eco-trial` passes) |
-| Hold at FF, sign-off | 10 ps margin | +16.0 ps (func), 17.3 ps (shift) | +10.6 ps (func, scan_in[12] to its first flop), 12.8 ps (shift) (`make hold-margin` passes) |
-| Static IR drop | 2.5% per rail | VDD 1.64%, VSS 1.59% | VDD 1.92%, VSS 1.54% |
+| Target of release 1.1 | Limit | Release 1.0 (runs 09, 11) | Run 14, frozen | Run 15, frozen |
+|---|---|---|---|---|
+| Hold buffers, frozen | at most 4,000 | 9,538 | 3,435 (`make breakdown`) | 3,626 |
+| of them on the scan chains | at most 2,000 | 7,992 | 451 | 497 |
+| Placed standard cells | below 75,486 | 75,486 | 69,687 | 69,794 |
+| Cell area | below 9,731 um2 | 9,731 um2 | 9,129 um2 | 9,137 um2 |
+| Clock skew at SS | at most 60 ps | 75.6 ps (ECO 74.7 ps) | 67.0 ps, missed (54.8 ps at TT); ECO 68.3 ps, missed | 73.3 ps, missed (65.5 ps at TT); no ECO |
+| Mean arrival at SS | 310 +/- 10 ps | 305.3 ps (ECO 310.5 ps) | 301.7 ps | 308.8 ps |
+| Latest sink at SS | at most 350 ps | 341.0 ps (ECO 345.3 ps) | 343.5 ps; ECO 352.9 ps, missed | 368.7 ps, missed |
+| Standard-cell power, func at TT | 19.5 mW frozen, 19.8 mW ECO | 21.65 mW (ECO 22.0 mW) | 17.29 mW (sequential 7.58, clock 5.87, combinational 3.84); ECO 17.65 mW | 17.35 mW (sequential 7.58, clock 5.94, combinational 3.83) |
+| SLVT share | at most 25% | 21.0% | 23.0% | 23.0% |
+| Outline and macros | unchanged | 248.832 x 155.520 um | same outline and macro places | same outline and macro places |
+| Setup at SS, sign-off | 79 ps frozen target | +87.2 ps; +59.8 ps after the kit-update trial | +86.9 ps; +50.0 ps after the trial (`make eco-trial` passes) | +66.3 ps, under the frozen target |
+| Hold at FF, sign-off | 10 ps margin | +16.0 ps (func), 17.3 ps (shift) | +10.6 ps (func, scan_in[12] to its first flop), 12.8 ps (shift) (`make hold-margin` passes) | +6.0 ps (func, scan_in[14]), missed; 13.7 ps (shift) |
+| Static IR drop | 2.5% per rail | VDD 1.64%, VSS 1.59% | VDD 1.92%, VSS 1.54% | VDD 1.98%, VSS 1.54% |
 
 The sign-off run of the frozen layout, `signoff run signoff/scd.toml --record
 -j 8` on run 14's build with the views of run 14 committed, ended with
@@ -93,12 +117,18 @@ the same four registers, with setup +51.3 ps at SS, hold +12.8 ps at FF,
 1.92%. Its standard cells take 17.65 mW in func at TT on that run's workload
 activity (`scripts/power_units.tcl`), against the limit of 19.8 mW.
 
-The skew misses its target because the SRAM clock pins arrive 5 to 25 ps ahead
-of the register mean on extracted wires, where the clock tree stage's estimate
-put them within 6.2 ps of its aim. It stands in `signoff/pending`
-(`clock-report`). Open for release 1.1: the register check of both designs, the skew, the
-ECO's latest sink, `make signoff SIGNOFF_ARGS=--record` from a clean checkout,
-and the release runs with `--release`.
+In run 14 the skew missed its target because the SRAM clock pins arrived 5
+to 25 ps ahead of the register mean on extracted wires and the record
+wrapper flops late; run 15 mended the first and made the second worse
+(above). The skew stands in `signoff/pending` (`clock-report`) after two
+attempts, and run 15's clock slew under `scd:clocks:slew*`. Open for release
+1.1: the skew and latest sink (third attempt built into the clock tree stage
+at `b4d45ef`, tried on run 15's placement only), the clock slew, the frozen
+setup target and hold margin after route repair, the ECO on the new frozen
+layout, `make signoff SIGNOFF_ARGS=--record` from a clean checkout, and the
+release runs with `--release`. `runs/signoff.csv` holds run 15's frozen
+figures (`scd`) and run 14's ECO figures (`scd_eco`), and the committed
+views are run 15's (frozen) and run 14's (ECO).
 
 ### Release 1.0.1
 
