@@ -17,3 +17,8 @@ Each folder holds `scd.lef`, `scd_SS.lib`, `scd_TT.lib`, `scd_FF.lib`,
 `scd_func.sdc` and `scd_shift.sdc`. The sign-off configurations compare them
 with the rebuilt views. The netlist, GDS and SPEF are rebuilt by make and are
 listed with their sizes and digests in the release note.
+
+While release 1.1 is built, the views here are those of its latest builds:
+`frozen/` from run 15 (`faa97fd`) and `eco/` from run 14 (`80633d5`, the ECO
+of run 14's frozen layout). The views of release 1.0.1 are those at its
+commit, `51755cc`.
