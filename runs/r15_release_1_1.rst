@@ -253,7 +253,14 @@ The delay cell for leftover hold endpoints was tried on run 15's repaired
 database in a scratch session: ``u_res/class_beat[19]/SI`` (3.6 ps over all
 corners) got one ``HB2xp67`` in front of its pin, and the path then held
 69.7 ps at FF on that session's parasitics, with its setup slack of 299 ps
-left ample. It is now part of the route repair's round.
+left ample. It is now part of the route repair's round. The route repair of b4d45ef
+(one round, with the trim that carries the wrapper flops and the delay
+cell) was then started on run 15's routed database in a scratch copy (eight
+threads): it placed the same nine trim buffers, repaired as run 15 did, put
+one ``HB2xp67`` in front of ``u_res/class_beat[19]/SI`` (-1.7 ps against its
+margin of 12 ps on the stage's estimate) and went on to detailed routing.
+The session ended before that run's routing and extraction did, so it gives
+no extracted figure.
 
 8. Next
 =======
