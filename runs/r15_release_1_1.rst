@@ -259,8 +259,8 @@ cell) was then started on run 15's routed database in a scratch copy (eight
 threads): it placed the same nine trim buffers, repaired as run 15 did, put
 one ``HB2xp67`` in front of ``u_res/class_beat[19]/SI`` (-1.7 ps against its
 margin of 12 ps on the stage's estimate) and went on to detailed routing.
-The session ended before that run's routing and extraction did, so it gives
-no extracted figure.
+Its routing and extraction had not ended when this record was written, so
+it gives no extracted figure.
 
 8. Next
 =======
