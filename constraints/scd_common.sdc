@@ -70,21 +70,22 @@ set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0    $register_outputs
 
 # Scan chains, south. Chains 0 to 14 shift on clk and chain 15 on reg_clk.
-# The chain ports take the east ports' 500 ps in both modes: in shift that
-# leaves 9.5 ns of the tester's cycle outside, and in func the last flop of
-# each chain, a functional flop, needs no more margin than a result output.
+# Each mode's file sets scan_port_budget before it sources this one: in shift
+# the chain ports take the interface's 4.0 ns, which leaves the block 6.0 ns
+# of the 10 ns shift cycle; in func the last flop of each chain, a functional
+# flop, takes the east ports' 500 ps.
 set core_scan_inputs      [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set register_scan_input   [get_ports {scan_in[15]}]
 set register_scan_output  [get_ports {scan_out[15]}]
-set_input_delay  {*}$core_clock     -max 500 $core_scan_inputs
-set_input_delay  {*}$core_clock     -min 0   $core_scan_inputs
-set_output_delay {*}$core_clock     -max 500 $core_scan_outputs
-set_output_delay {*}$core_clock     -min 0   $core_scan_outputs
-set_input_delay  {*}$register_clock -max 500 $register_scan_input
-set_input_delay  {*}$register_clock -min 0   $register_scan_input
-set_output_delay {*}$register_clock -max 500 $register_scan_output
-set_output_delay {*}$register_clock -min 0   $register_scan_output
+set_input_delay  {*}$core_clock     -max $scan_port_budget $core_scan_inputs
+set_input_delay  {*}$core_clock     -min 0                 $core_scan_inputs
+set_output_delay {*}$core_clock     -max $scan_port_budget $core_scan_outputs
+set_output_delay {*}$core_clock     -min 0                 $core_scan_outputs
+set_input_delay  {*}$register_clock -max $scan_port_budget $register_scan_input
+set_input_delay  {*}$register_clock -min 0                 $register_scan_input
+set_output_delay {*}$register_clock -max $scan_port_budget $register_scan_output
+set_output_delay {*}$register_clock -min 0                 $register_scan_output
 
 # ----------------------------------------------------------------------------
 # Resets

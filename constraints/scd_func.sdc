@@ -20,4 +20,9 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     set_case_analysis 0 [get_ports scan_mode]
 }
 
+# The scan ports take the east ports' budget, 500 ps: in func the last flop
+# of each chain is a functional flop and needs no more margin than a result
+# output.
+set scan_port_budget 500
+
 source constraints/scd_common.sdc

@@ -17,4 +17,8 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The scan ports take the interface's shift budget, 4.0 ns on the chain's
+# clock.
+set scan_port_budget 4000
+
 source constraints/scd_common.sdc

@@ -14,7 +14,11 @@ set block [ord::get_db_block]
 # Sign-off read hold at FF 1.2 ps below this flow's figure on the run 08
 # layout, and routing the repair moves slack by a few ps. The repair aims
 # above the frozen setup target and the 10 ps hold margin to leave both.
-set repair_setup_margin 88
+# The nets that it changes are estimated from placement: in run 15 the
+# repair reached +88.1 ps so and +66.3 ps once they were routed and
+# extracted, so the setup aim is the frozen target (79 ps) plus that loss
+# of 22 ps and 9 ps to spare.
+set repair_setup_margin 110
 set repair_hold_margin  16
 set repair_scan_hold_margin 12
 set hold_setup_guard    [expr {$frozen_setup_target + 3}]

@@ -105,7 +105,9 @@ module scd_det (
       hist_seen <= 1'b0;
       fit_seen  <= 1'b0;
     end else if (frame_start) begin
-      live      <= 1'b1;
+      // A frame that is accepted and aborted on its px_sof beat brings
+      // frame_start and frame_abort together: the abort wins.
+      live      <= ~frame_abort;
       hist_seen <= 1'b0;
       fit_seen  <= 1'b0;
     end else begin

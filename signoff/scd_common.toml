@@ -157,7 +157,15 @@ reason = "scan flops are swapped in and stitched after floorplan and global plac
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
-# Scan ports take the result output's budget on their chain's clock.
+# Scan ports in shift take the interface's 4.0 ns on their chain's clock.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# In func the scan ports take the result output's budget on their chain's
+# clock.
 [[timing.port]]
 name      = "scan_*"
 input_ns  = [0.0, 0.5]
