@@ -155,8 +155,10 @@ Ports                                                       Clock     Input dela
 ``res_valid``, ``res_first``, ``res_last``, ``res_data``    clk       --           500 ps        10 fF
 ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``        reg_clk   4,000 ps     --            --
 ``cfg_ack``, ``cfg_rdata``                                  reg_clk   --           4,000 ps      5 fF
-``scan_in[14:0]``, ``scan_out[14:0]``                       clk       500 ps       500 ps        5 fF
-``scan_in[15]``, ``scan_out[15]``                           reg_clk   500 ps       500 ps        5 fF
+``scan_in[14:0]``, ``scan_out[14:0]`` (func)                clk       500 ps       500 ps        5 fF
+``scan_in[15]``, ``scan_out[15]`` (func)                    reg_clk   500 ps       500 ps        5 fF
+``scan_in[14:0]``, ``scan_out[14:0]`` (shift)               clk       4,000 ps     4,000 ps      5 fF
+``scan_in[15]``, ``scan_out[15]`` (shift)                   reg_clk   4,000 ps     4,000 ps      5 fF
 ==========================================================  ========  ===========  ============  =====
 
 The line memory must deliver each pixel beat at the port within 400 ps of the
@@ -166,8 +168,10 @@ within 500 ps. The estimator may take 500 ps from its port to its registers for
 neighbour output may change before the common mean arrival. The constraints
 drive every input with ``BUFx2_ASAP7_75t_R``.
 
-The constraints time the scan ports at 500 ps in both modes, which is tighter
-than the 4.0 ns that *SCD interface* allows in shift. The paths from ``rst_n``
+In shift the scan ports take the 4.0 ns of *SCD interface* on the chain's
+clock, which leaves the block 6.0 ns of the 10 ns shift cycle. In func they
+take the result outputs' 500 ps, because the last flop of each chain is a
+functional flop. The paths from ``rst_n``
 and ``reg_rst_n`` to their synchronizers are bounded to 1,000 ps, and hold is
 not checked on them. ``scan_en`` and ``scan_mode`` are constant in both modes
 and are not timed.
@@ -391,7 +395,7 @@ The following points remain open or were not run.
   power and the IR drop near them are estimates.
 * The clock limits apply at SS only, and the IR drop is static only. Hold is
   worst at SS (+12.9 ps on the ECO, +9.2 ps on the frozen layout), where the
-  skew is largest, and is required at FF only.
+  skew is largest. Hold is required at SS and at FF.
 * The ECO's setup slack at SS (+48.5 ps) is 38.7 ps below the frozen
   design's: the kit update's wire capacitance and the full reroute took it.
   It is the margin left for any later change.

@@ -181,7 +181,10 @@ not wait. The unit answers within 18 cycles. While a frame is being served,
 beats at the FIFO head with an index below k are discarded, one a cycle, and a
 beat with index k is used. The value is missing, with ``me`` = 65,535 and an
 increment of ME_MISSING_COUNT, when the FIFO is empty, when an ``me_sof`` beat
-is at the head, or when the request has discarded 16 beats. While no frame is
+is at the head, or when the request has discarded 16 beats and the beat then at
+the head is not block k. The FIFO is judged in the cycle after the request, so
+the beat of block k must be taken no later than the edge after the one at which
+the fit engine takes block k. While no frame is
 being served, every request is missing at once, and each beat that reaches the
 head is discarded, one a cycle, unless it is an ``me_sof`` beat with tag 1.
 These are the beats of a discarded frame, those after block 2,039 and those
@@ -275,7 +278,9 @@ Index  Name              Access  Reset        Fields
 0x06   FLASH             RW      0x0222_0400  [15:0] FLASH_STEP, [19:16] FADE_ENTER,
                                               [23:20] FADE_EXIT, [26:24] FILTER_K
 0x08   STATUS            RO      0            [0] busy, [1] hist_valid, [3:2] last class,
-                                              [4] fade, [5] packet in buffer
+                                              [4] fade, [5] packet in buffer, from the
+                                              cycle after ``det_done`` until the buffer
+                                              is empty
 0x09   FRAME_COUNT       RO      0            packets generated (completed frames)
 0x0A   DROP_COUNT        RO      0            dropped frames
 0x0B   MALFORMED_COUNT   RO      0            aborted frames and illegal geometries

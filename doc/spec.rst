@@ -146,7 +146,7 @@ An accepted frame is aborted at the first beat that breaks one of these rules.
 * ``px_sol`` is set on the first beat of each line and on no other beat.
 * ``px_eol`` is set on beat ``15 bw - 1`` of each line and on no other beat.
 * ``px_sof`` does not occur inside the frame.
-* The frame ends before line ``34 bh + 1`` would start.
+* The frame ends before line ``34 bh`` (counted from 0) would start.
 * ``px_eof`` comes on the last beat of a line, with ``H > 33 bh``.
 
 An abort increments MALFORMED_COUNT, clears the history and produces no packet.
@@ -367,6 +367,11 @@ Histograms
 Each lane's bin is its current luma shifted right by 5, which gives 32 bins of
 32 luma codes. Previous luma is not binned. The frame's histogram is kept per
 region.
+
+``HIST_BINS`` is 32 or 64. At 64 each lane's bin is its current luma shifted
+right by 4 (64 bins of 16 codes), and HD and hd are formed the same way. The
+counters of a bank, the bin pairs, the words of a region, the flush and the
+distance pass then double.
 
 Counters and flush
 ------------------

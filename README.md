@@ -232,7 +232,7 @@ is flat, so flat timing across a hierarchy does not apply.
   locked estimate (2.0 mW for each `fakeram_256x128`, 1.2 mW for each other).
 - Hold at SS is the worst over the corners (ECO +12.9 ps, frozen +9.2 ps),
   because the clock skew is largest there (74.7 and 75.6 ps). Hold is
-  required at FF only.
+  required at SS and at FF.
 - The ECO keeps +48.5 ps of setup slack at SS, 38.7 ps less than the frozen
   design: that is the margin left for a later change.
 - The shift mode's power is an estimate with every net toggling on half its
