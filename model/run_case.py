@@ -19,7 +19,7 @@ FIELDS = {"W": 2, "R": 0, "F": 17, "H": 1, "S": 1}
 INT32 = (-(1 << 31), (1 << 32) - 1)
 SCENE = (-(1 << 23), (1 << 23) - 1)
 DESCRIPTOR_RANGES = [INT32, SCENE, SCENE, SCENE, SCENE, (0, 1 << 13), (0, 1023)]
-FRAME_RANGES = DESCRIPTOR_RANGES * 2 + [(0, 65535), (0, 4), (0, 3)]
+FRAME_RANGES = DESCRIPTOR_RANGES * 2 + [(0, 65535), (0, 4), (0, 6)]
 RANGES = {
     "W": [(0, 255), (0, (1 << 32) - 1)],
     "R": [],

@@ -23,10 +23,20 @@ MASK32        = 0xFFFFFFFF
 NORMAL, CUT, FADE, FLASH = 0, 1, 2, 3
 CLASS_NAMES = ("NORMAL", "CUT", "FADE", "FLASH")
 
-KIND_NORMAL    = 0
-KIND_BUSY      = 1
-KIND_MALFORMED = 2
-KIND_RESET     = 3
+KIND_NORMAL     = 0
+KIND_BUSY       = 1
+KIND_MALFORMED  = 2
+KIND_RESET      = 3
+KIND_SOF_MARKS  = 4
+KIND_SOF_NO_SOL = 5
+KIND_SOF_EOL    = 6
+
+# frames accepted and aborted on their px_sof beat, by the marks of that beat
+SOF_ABORTS = {
+    KIND_SOF_MARKS:  "px_sof beat with px_sol, px_eol and px_eof",
+    KIND_SOF_NO_SOL: "px_sof beat without px_sol",
+    KIND_SOF_EOL:    "px_sof beat with px_eol",
+}
 
 # beats sent by the estimator for each match-error mode
 ME_BEATS = {0: 2040, 1: 0, 2: 1000, 3: 2045, 4: 2040}
@@ -532,7 +542,7 @@ class ScdModel:
         """Run one frame; cur and prev are Descriptors or lines x width arrays."""
         if self.reset_due:
             raise ScenarioError("a frame cut off by reset must be followed by R")
-        if me_mode not in ME_BEATS or kind not in (0, 1, 2, 3):
+        if me_mode not in ME_BEATS or not KIND_NORMAL <= kind <= KIND_SOF_EOL:
             raise ScenarioError(f"me_mode {me_mode} or kind {kind} out of range")
         report = FrameReport(index=len(self.frames), kind=kind, me_mode=me_mode)
         self.frames.append(report)
@@ -615,6 +625,15 @@ class ScdModel:
             # lines 0 to 2 and the beats of line 3 ahead of its early px_eol
             self.count(PIXEL_COUNT, 4 * (4 * 15 * bw - 2))
             report.outcome = "aborted (short line 3)"
+            return report
+
+        if kind in SOF_ABORTS:
+            # the aborting beat is the first, so no beat is counted and nothing is written
+            self.abort()
+            self.pair_current[pair] = False
+            if attached:
+                self.count(ME_DISCARD_COUNT, beats)
+            report.outcome = f"aborted ({SOF_ABORTS[kind]})"
             return report
 
         if not lines_legal(bh_log2, lines):

@@ -387,6 +387,21 @@ def check_undetermined_counters(wrong=False):
     expect(run_case.format_expected(model).splitlines()[-1] == "C 2 0 1 0 0 0", "counters after a clear")
 
 
+def check_sof_abort(wrong=False):
+    # frames aborted on their px_sof beat count no pixel, discard their match errors and clear the history
+    kind = scd.KIND_NORMAL if wrong else scd.KIND_SOF_MARKS
+    plain = frame_record(SCENE, SCENE)
+    text = "\n".join(["W 2 0x34", plain, frame_record(SCENE, SCENE, 100, 1, kind), plain,
+                      frame_record(SCENE, SCENE, 100, 0, scd.KIND_SOF_NO_SOL), plain]) + "\n"
+    model = scenario(text)
+    refs = [p[0] >> 2 & 1 for p in model.sent]
+    expect(refs == [0, 0, 0], f"reference bits {refs}")
+    counters = run_case.format_expected(model).splitlines()[-1]
+    expect(counters == "C 3 0 2 0 2040 0", f"counters {counters}")
+    pixels = model.counters[scd.PIXEL_COUNT]
+    expect(pixels == 3 * WIDTH * LINES, f"PIXEL_COUNT {pixels}")
+
+
 CHECKS = [
     check_scene_generator,
     check_fit_by_hand,
@@ -404,6 +419,7 @@ CHECKS = [
     check_open_mark,
     check_history_and_hold,
     check_undetermined_counters,
+    check_sof_abort,
 ]
 
 

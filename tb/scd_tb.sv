@@ -29,6 +29,7 @@ module scd_tb;
   localparam int  MIN_VBLANK     = 4096;
   localparam int  BUSY_GAP       = 100;
   localparam int  SHORT_LINES    = 6;
+  localparam int  ABORT_IDLE     = 74;
   localparam int  CORE_RESET_LEN = 48;
   localparam int  REG_RESET_LEN  = 8;
   localparam real REG_PERIOD_NS  = 10.0;
@@ -40,6 +41,11 @@ module scd_tb;
 
   // cfg_ack follows the edge that takes or releases a request within this many edges
   localparam int  ACK_EDGES      = 6;
+
+  // A read returns the core as it stands after the third clk edge that follows
+  // the reg_clk edge taking the request: two edges through the xreq
+  // synchronizer, and one that raises the core's access, whose cycle it reads.
+  localparam int  READ_EDGES     = 3;
 
   // time-outs
   localparam int  REG_TIMEOUT    = 300;
@@ -61,10 +67,13 @@ module scd_tb;
   localparam int  F_ME_MODE      = 15;
   localparam int  F_KIND         = 16;
 
-  localparam int  KIND_NORMAL    = 0;
-  localparam int  KIND_BUSY      = 1;
-  localparam int  KIND_MALFORMED = 2;
-  localparam int  KIND_RESET     = 3;
+  localparam int  KIND_NORMAL     = 0;
+  localparam int  KIND_BUSY       = 1;
+  localparam int  KIND_MALFORMED  = 2;
+  localparam int  KIND_RESET      = 3;
+  localparam int  KIND_SOF_MARKS  = 4;
+  localparam int  KIND_SOF_NO_SOL = 5;
+  localparam int  KIND_SOF_EOL    = 6;
 
   // ==========================================================================
   // Design ports
@@ -146,6 +155,7 @@ module scd_tb;
 
   // run control
   string  test_name;
+  string  follow_on;
   string  scenario_path;
   string  expected_path;
   int     seed;
@@ -214,6 +224,8 @@ module scd_tb;
   longint beats_accepted;
   longint sof_cycle;
   longint abort_cycle;
+  bit     abort_gap_next;
+  longint status_take_cycle;
   longint exp_pixels;
   longint exp_active;
   bit     active_known;
@@ -558,6 +570,50 @@ module scd_tb;
     end
   endtask
 
+  // STATUS as the core stands ABORT_IDLE cycles after an aborting beat sampled
+  // at edge abort_at, when a px_sof beat can be accepted again. The request is
+  // raised after the reg_clk edge ahead of the one that is to take it.
+  task automatic check_abort_idle(longint abort_at);
+    logic [31:0] status;
+    longint      target;
+    longint      last_edge;
+    longint      reg_edges;
+    longint      sampled;
+    bit          done;
+    target = abort_at + ABORT_IDLE;
+    while (reg_lock) begin
+      @(posedge reg_drive_clk);
+    end
+    reg_lock = 1'b1;
+    @(posedge reg_clk);
+    last_edge = cycle;
+    do begin
+      @(posedge reg_clk);
+      reg_edges = cycle - last_edge;
+      last_edge = cycle;
+    end while (last_edge + reg_edges < target - READ_EDGES);
+    @(posedge reg_drive_clk);
+    fork
+      begin
+        @(posedge reg_clk);
+        status_take_cycle = cycle;
+      end
+    join_none
+    transfer(1'b0, REG_STATUS, 32'h0, status, done);
+    reg_lock = 1'b0;
+    sampled  = status_take_cycle + READ_EDGES;
+    if (sampled != target) begin
+      error($sformatf("STATUS read after the aborting beat of cycle %0d sampled cycle %0d, not %0d",
+                      abort_at, sampled, target));
+    end else if (done && status[0]) begin
+      error($sformatf("STATUS 0x%08h: busy %0d cycles after the aborting beat of cycle %0d",
+                      status, ABORT_IDLE, abort_at));
+    end else if (done) begin
+      $display("cycle %0d: STATUS 0x%08h, idle %0d cycles after the aborting beat of cycle %0d",
+               cycle, status, ABORT_IDLE, abort_at);
+    end
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -581,6 +637,7 @@ module scd_tb;
     hold_open = 1'b0;
     hold_held = 0;
     last_frame_packet = 1'b0;
+    abort_gap_next    = 1'b0;
     exp_pixels   = 0;
     exp_active   = 0;
     active_known = 1'b1;
@@ -724,8 +781,35 @@ module scd_tb;
     px_prev  <= noise ? {8'($urandom), $urandom} : 40'h0;
   endtask
 
+  function automatic bit sof_abort(int kind);
+    return kind >= KIND_SOF_MARKS && kind <= KIND_SOF_EOL;
+  endfunction
+
+  // A frame aborted on its px_sof beat starts so that a reg_clk edge falls
+  // ABORT_IDLE - READ_EDGES cycles after that beat, to take the STATUS read.
+  task automatic align_abort_beat();
+    longint last_edge;
+    longint reg_edges;
+    longint drive;
+    @(posedge reg_clk);
+    last_edge = cycle;
+    @(posedge reg_clk);
+    reg_edges = cycle - last_edge;
+    last_edge = cycle;
+
+    // a beat driven in cycle d is sampled at edge d + 1
+    drive = cycle + 1;
+    while ((drive + 1 + ABORT_IDLE - READ_EDGES - last_edge) % reg_edges != 0) begin
+      drive++;
+    end
+    wait_until_cycle(drive);
+  endtask
+
   // Sends the frame of record frame_rec. Kind 3 ends in a core reset at the
-  // middle of block row 5; a frame dropped at px_sof is sent short.
+  // middle of block row 5; a frame dropped at px_sof is sent short. Kinds 4
+  // to 6 break a line rule on the px_sof beat: kind 4 is one beat with every
+  // mark, kind 5 lacks its px_sol and kind 6 has px_eol, and both of these
+  // go on as a short frame.
   task automatic send_frame(bit short_frame, longint cut_at);
     int          rec;
     int          frame;
@@ -760,13 +844,13 @@ module scd_tb;
     bw         = geometry_legal(shadow[2]) ? 1 << shadow[2][2:0] : 16;
     bh         = geometry_legal(shadow[2]) ? 1 << shadow[2][6:4] : 8;
     line_beats = 15 * bw;
-    height     = short_frame ? SHORT_LINES : lines;
+    height     = kind == KIND_SOF_MARKS ? 1 : short_frame ? SHORT_LINES : lines;
     cut_line   = kind == KIND_RESET ? 5 * bh + bh / 2 : -1;
     cut_beat   = line_beats / 2;
     stop       = 1'b0;
 
     for (int y = 0; y < height && !stop; y++) begin
-      beats     = (kind == KIND_MALFORMED && y == 3) ? line_beats - 1 : line_beats;
+      beats     = kind == KIND_SOF_MARKS ? 1 : (kind == KIND_MALFORMED && y == 3) ? line_beats - 1 : line_beats;
       cur_term  = line_term(rec, F_CUR, y);
       prev_term = line_term(rec, F_PREV, y);
       cur_bar   = in_bar(rec, F_CUR, y, height);
@@ -790,8 +874,8 @@ module scd_tb;
         end
         px_valid <= 1'b1;
         px_sof   <= y == 0 && b == 0;
-        px_sol   <= b == 0;
-        px_eol   <= b == beats - 1;
+        px_sol   <= b == 0 && !(kind == KIND_SOF_NO_SOL && y == 0);
+        px_eol   <= b == beats - 1 || (kind == KIND_SOF_EOL && y == 0 && b == 0);
         px_eof   <= y == height - 1 && b == beats - 1;
         px_cur   <= cur_word;
         px_prev  <= prev_word;
@@ -807,6 +891,12 @@ module scd_tb;
           if (y == 0 && b == 0) begin
             sof_seen[frame] = 1'b1;
             sof_cycle       = cycle;
+          end
+          if (accepted && sof_abort(kind) && y == 0 && b == 0) begin
+            abort_cycle = cycle;
+            fork
+              check_abort_idle(cycle);
+            join_none
           end
           if (kind == KIND_MALFORMED && y == 3 && b == beats - 1) begin
             abort_cycle = cycle;
@@ -830,7 +920,12 @@ module scd_tb;
       end else if (accepted && kind == KIND_MALFORMED) begin
         exp_pixels += 4 * (4 * line_beats - 2);
         exp_active += abort_cycle - sof_cycle + 1;
+      end else if (accepted && sof_abort(kind)) begin
+        exp_active += abort_cycle - sof_cycle + 1;
       end
+
+      // after a frame of one aborting beat, the next px_sof comes as early as the specification allows
+      abort_gap_next = accepted && kind == KIND_SOF_MARKS;
     end
     px_busy = 1'b0;
   endtask
@@ -1324,13 +1419,23 @@ module scd_tb;
 
     // vertical blanking, counted between the sampling edges of px_eof and px_sof
     if (have_eof) begin
-      start = last_eof_cycle + (kind == KIND_BUSY ? BUSY_GAP : MIN_VBLANK) - 1;
+      start = last_eof_cycle + (kind == KIND_BUSY ? BUSY_GAP : abort_gap_next ? ABORT_IDLE : MIN_VBLANK) - 1;
       if (kind == KIND_BUSY && cycle > start) begin
         error("frame of kind 1 cannot start while the previous frame is busy");
+      end
+      if (abort_gap_next && kind != KIND_BUSY && cycle > start) begin
+        error($sformatf("the frame after a frame of kind 4 cannot start %0d cycles after it", ABORT_IDLE));
       end
       wait_until_cycle(start);
     end else begin
       @(posedge drive_clk);
+    end
+
+    // a frame aborted on its px_sof beat follows an idle block whose packet was taken
+    if (sof_abort(kind)) begin
+      wait_packets("before a frame aborted on its px_sof beat");
+      wait_idle("before a frame aborted on its px_sof beat");
+      align_abort_beat();
     end
 
     // match errors from px_sof on
@@ -1357,7 +1462,7 @@ module scd_tb;
     px_busy        = 1'b1;
     px_started = 1'b0;
     fork
-      send_frame(!accepted || kind == KIND_BUSY || kind == KIND_MALFORMED, 0);
+      send_frame(!accepted || kind == KIND_BUSY || kind == KIND_MALFORMED || sof_abort(kind), 0);
     join_none
     while (!px_started) begin
       @(posedge drive_clk);
@@ -1846,6 +1951,7 @@ module scd_tb;
     noise                = 1'b0;
     background_reads     = 1'b0;
     sweep_reg_resets     = 1'b0;
+    follow_on            = "";
     case (test_name)
       "stalls": begin
         px_gap_pct    = 3;
@@ -1864,7 +1970,13 @@ module scd_tb;
       "reset_reg": begin
         sweep_reg_resets = 1'b1;
       end
-      "workload", "cut", "fade", "flash", "malformed", "geometry", "reset_core", "reset_both", "frame_4k": ;
+
+      // The bench has its twelve runs, so this one goes on to the frames
+      // aborted on their px_sof beat.
+      "malformed": begin
+        follow_on = "sof_abort";
+      end
+      "workload", "cut", "fade", "flash", "sof_abort", "geometry", "reset_core", "reset_both", "frame_4k": ;
       default: begin
         error($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -1890,6 +2002,27 @@ module scd_tb;
     join_none
     hold_reg_reset(REG_RESET_LEN);
     wait (power_up_core_done);
+  endtask
+
+  task automatic load_scenario(string name);
+    scenario_path = {"tests/cases/", name, ".scn"};
+    expected_path = {"tests/cases/", name, ".exp"};
+    read_scenario();
+    read_expected();
+  endtask
+
+  // A second scenario in the same run starts from a core reset, as the model does.
+  task automatic run_follow_on();
+    load_scenario(follow_on);
+    $display("cycle %0d: scenario %s from a core reset", cycle, follow_on);
+    core_reset_pulse(CORE_RESET_LEN, 1'b0, 0);
+    sent_due         = 0;
+    pkt_received     = 0;
+    have_last_packet = 1'b0;
+    lines            = 272;
+    wait_cycles(20);
+    run_scenario();
+    finish_scenario();
   endtask
 
   function automatic longint scenario_budget();
@@ -1951,6 +2084,8 @@ module scd_tb;
     beats_accepted   = 0;
     sof_cycle        = 0;
     abort_cycle      = 0;
+    abort_gap_next   = 1'b0;
+    status_take_cycle = 0;
     exp_pixels       = 0;
     exp_active       = 0;
     active_known     = 1'b1;
@@ -2006,11 +2141,13 @@ module scd_tb;
       void'($urandom(seed));
     end
     configure_test();
-    scenario_path = {"tests/cases/", test_name, ".scn"};
-    expected_path = {"tests/cases/", test_name, ".exp"};
-    read_scenario();
-    read_expected();
-    watchdog_cycles = scenario_budget();
+    watchdog_cycles = 0;
+    if (follow_on != "") begin
+      load_scenario(follow_on);
+      watchdog_cycles += scenario_budget();
+    end
+    load_scenario(test_name);
+    watchdog_cycles += scenario_budget();
 
     fork
       run_clk();
@@ -2059,6 +2196,9 @@ module scd_tb;
       @(posedge reg_drive_clk);
     end
     finish_scenario();
+    if (follow_on != "") begin
+      run_follow_on();
+    end
     wait_cycles(10);
     finish_run();
   end
