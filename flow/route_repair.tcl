@@ -222,6 +222,47 @@ proc changed_cells_reroute {block before} {
     return $counts
 }
 
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not changed. The wires of every net on that pin's cell are then
+# destroyed too, and the routing runs again.
+proc route_changed_nets {block} {
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $::build_dir/reports/route_repair_drc.rpt \
+                -verbose    1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+            error $message
+        }
+        set inst_name [string map {\\ {}} [join [lrange [split $pin /] 0 end-1] /]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "DRT-1231 on $pin, whose cell $inst_name is not in the block"
+        }
+        puts "Router stopped at $pin without an access point: routing the nets of $inst_name again"
+        global_route -start_incremental
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental \
+            -congestion_report_file $::build_dir/reports/congestion_route_repair.rpt
+    }
+    error "detailed routing stopped at a pin without an access point in four attempts"
+}
+
 set totals [dict create added 0 resized 0 moved 0 removed 0 nets 0]
 define_process_corner -ext_model_index 0 X
 for {set round 0} {$round < $repair_rounds} {incr round} {
@@ -268,9 +309,7 @@ for {set round 0} {$round < $repair_rounds} {incr round} {
         -clock  $min_clock_routing_layer-$max_clock_routing_layer
     global_route -end_incremental \
         -congestion_report_file $build_dir/reports/congestion_route_repair.rpt
-    detailed_route \
-        -output_drc $build_dir/reports/route_repair_drc.rpt \
-        -verbose    1
+    route_changed_nets $block
 
     # The whole layout extracted, the changed nets estimated no longer
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
