@@ -19,7 +19,9 @@ Record 13 takes release 1.0.1 apart by hold-buffer class, power and clock-gate
 coverage, and tries the new clock tree stage on run 12's placement
 (``r13_causes.rst``). Run 14 builds the design of release 1.1, frozen and ECO
 (``r14_release_1_1.rst``), and run 15 builds its frozen design again with the
-RTL and clock changes that run 14 called for (``r15_release_1_1.rst``).
+RTL and clock changes that run 14 called for (``r15_release_1_1.rst``). Run
+16 builds the frozen design of release 1.2 (``r16_release_1_2.rst``); its
+row gives the extracted figures of detailed routing, before route repair.
 
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
 Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Overflow    DRC        Cells       Area (um2, cells)
@@ -42,4 +44,5 @@ Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Ove
 14    sign-off, frozen          80633d5     +86.9      0          +10.6      0           0          69,687      9,129
 14    sign-off, ECO             80633d5     +51.3      0          +12.8      0           0          69,715      9,134
 15    sign-off, frozen          faa97fd     +66.3      0          +6.0       0           0          69,794      9,137
+16    detailed route, frozen    1adffe7     +53.7      0          +4.2       0           1          n/a         n/a
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================

@@ -1,0 +1,102 @@
+===============================================
+Run 16: release 1.2 design, frozen layout
+===============================================
+
+Run 16 built the frozen design of release 1.2 from an empty ``build/`` at
+1adffe7, at eight threads. It carries two changes.
+
+- RTL (1adffe7): in ``scd_det``'s frame tracking an abort in the cycle of
+  ``frame_start`` wins, so a frame accepted and aborted on its own ``px_sof``
+  beat leaves the detector idle (design review P4). The bench case
+  ``sof_abort.scn`` (5ed9d84) fails on the RTL before the fix with STATUS
+  busy 74 cycles after the aborting beat, at 32 and 64 bins, and passes on
+  the fixed RTL. ``make check-4k`` passed on the fixed RTL.
+- Constraints (1adffe7): in shift the scan ports take the interface's 4.0 ns
+  input and output delays on their chain's clock, in the SDC and in the
+  sign-off port entry (design review P5). Func keeps 500 ps.
+
+The flow is the one of release 1.1 with the clock tree and route repair
+changes of b4d45ef, which run 15 had tried on its own databases only, and the
+route repair aims setup at 110 ps instead of 88 ps (1adffe7): in run 15 its
+changed nets lost 22 ps between the placement estimate and extraction.
+
+1. Synthesis to placement
+=========================
+
+The placement report is compared with run 15's in the following table (ideal
+clocks).
+
+=============================  ===========  ===========
+Placement                      Run 15       Run 16
+=============================  ===========  ===========
+Standard cells, taps aside     65,720       65,691
+Flops                          10,600       10,600
+Hold buffers                   1,250        1,249
+SLVT share                     22.2%        22.3%
+Utilization                    54.67%       54.66%
+Setup WNS at SS                +73.2 ps     +79.5 ps
+Hold WNS at FF                 +10.7 ps     +11.1 ps
+=============================  ===========  ===========
+
+2. Clock tree
+=============
+
+The stage removed the builder's 48 delay buffers, moved four registers to a
+leaf within 30 um (run 15 moved 72, wherever a leaf fitted) and kept 363
+outlying registers where they were, since no nearby leaf fitted. It raised 30
+late leaves to their driver's input, and hung the 20 record, histogram and
+accumulator wrapper flops ``ce_q`` and ``read_q`` on their SRAM's clock net,
+which left five leaf buffers without a load (removed). The stage took 47
+minutes, against about ten in run 15, most of it in the late-leaf raises and
+their estimates. The figures are given in the following table (placement
+estimate).
+
+===============================  ===========  ===========
+Clock tree stage                 Run 15       Run 16
+===============================  ===========  ===========
+Mean arrival at SS (estimate)    341.2 ps     340.7 ps
+Setup WNS at SS, after repair    +72.2 ps     +59.3 ps
+Hold WNS at FF, after repair     +9.5 ps      +12.3 ps
+Hold buffers inserted            348          287
+===============================  ===========  ===========
+
+3. Routing and repair
+=====================
+
+Global routing ended with no overflow and 478,239 um of wire (run 15:
+483,898 um), and its repair took setup at SS from -4.8 to +29.4 ps and hold
+at FF to +2.8 ps on global-route parasitics (run 15: +36.3 and +2.0 ps).
+Detailed routing ended with one marker after a long tail of iterations.
+
+The route repair trimmed seven SRAM clock pins with one buffer each (16.5 ps)
+and left every SRAM clock pin within 8.5 ps of the register mean on the
+routed wires. Setup repair started at +53.7 ps on extracted wires and ended
+at +75.6 ps on its own estimate, short of its 110 ps aim: the worst endpoint
+left was the enable of ``u_me``'s clock gate, whose clock pin sits ahead of
+the leaves. It added 55 buffers, resized 422 cells and cloned nine. Hold
+repair added six buffers and left ``u_me/entry_q[166]/SI`` at 3.8 ps, which
+the delay cell ``hold_mend_r0_0`` mended.
+
+On extracted wires after detailed routing the mean clock arrival at SS was
+308.4 ps, setup +53.7 ps and hold +4.2 ps at FF.
+
+The repaired nets were then routed again, and ten minutes in the router
+stopped::
+
+    [ERROR DRT-1231] Pin u_bridge/hold_rdata\[24\]$_DFFE_PP_/SE does not have access point
+    Error: route_repair.tcl, 291 DRT-1231
+
+The flop was not among the cells that the repair changed, and the router's
+pin access had found an access point for every pin when it started. The
+route repair now catches the stop, reads the pin from the router's output,
+destroys the wires of every net on that pin's cell and routes again, up to
+four times (f6c8f7a). The stage was started again on the same routed
+database with that change; being deterministic at eight threads, it repeats
+the repair above.
+
+4. Not run yet
+==============
+
+At the time of this record the following had not run on run 16: the second
+route repair, the route fix, the final layout and its views, the sign-off
+run and the project's own checks of the frozen layout, and the ECO on it.

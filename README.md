@@ -22,55 +22,63 @@ and [runs/r11_eco_routed.png](runs/r11_eco_routed.png) (ECO).
 
 ## Status
 
-### Release 1.1, in progress
+### Release 1.2, in progress
 
-Release 1.1 recovers the area and power that closure spent in release 1.0,
-without giving up a target. It is not declared yet, and release 1.0.1 below
-stays the signed-off design. The causes were taken apart on release 1.0.1
-first ([runs/r13_causes.rst](runs/r13_causes.rst)): 6,718 of its 9,538 hold
-buffers sat on scan hops, which the clock tree stage repaired to the
-functional margin of 20 ps, and the 2,232 ungated SRAM wrapper flops took
-2.65 mW of clock-pin power. The design of release 1.1 changes two things.
+Release 1.2 mends two faults of the released design. It is not declared yet,
+and release 1.0.1 below stays the signed-off design.
 
-- RTL (`51a1d92`): each SRAM wrapper clocks its request flops through a gate
-  that opens on `ce` and its output flops through a gate that opens in the
-  cycle after a read, with the design review in
-  [doc/design_review.rst](doc/design_review.rst) (P1 and P2).
-- Clock tree stage (`2153491`, `80633d5`): the builder's latency-balancing
-  buffers are undone and every branch is balanced to the mean arrival target,
-  SRAM clocks are taken beside their wrapper's read gate, the scan chains are
-  ordered again by clock leaf, and shift paths are repaired to a hold margin
-  of their own (14 ps on the estimate, 12 ps extracted).
+- RTL (`1adffe7`): a frame accepted and aborted on its own `px_sof` beat
+  (`px_sof` with `px_sol`, `px_eol` and `px_eof` on one beat, without
+  `px_sol`, or with `px_eol`) left STATUS.busy at 1 until a core reset, and
+  every later frame was dropped. In `scd_det`'s frame tracking the abort now
+  wins over the start ([doc/design_review.rst](doc/design_review.rst), P4).
+  The bench run test=malformed goes on to `tests/cases/sof_abort.scn`
+  (`5ed9d84`), which sends each of the three beats after an idle block, reads
+  STATUS 74 cycles after the aborting beat and checks the next frame's packet
+  and the counters. The run failed on the RTL before the fix, at 32 and 64
+  bins, and passes on the fixed RTL.
+- Constraints (`1adffe7`): in shift the scan ports are timed at the
+  interface's 4.0 ns input and output delays on their chain's clock, in the
+  SDC and in the sign-off port entry (P5). Func keeps 500 ps.
 
-Run 15 built the frozen design again at `faa97fd`
-([runs/r15_release_1_1.rst](runs/r15_release_1_1.rst)), with three changes
-that run 14 called for: the record's marker bit is written as a constant in
-the RTL (`8b9ee6c`, design review P3), the clock tree stage moves registers
-that lie more than 20 ps from its target to another leaf, and the route
-repair trims each SRAM clock pin to the register mean on the routed wires
-(`faa97fd`). Its frozen sign-off run, `make signoff-frozen THREADS=8
-SIGNOFF_ARGS=--record`, ended with `SIGNOFF FAIL scd (not signed off): 27
-passed; failed: rtl, clocks`. The register check now passes on every
-register; the `rtl` check failed only on the pending row that the fix made
-stale, and the row is removed. The `clocks` check fails the clock slew limit
-at TT (140.2 ps against 60 ps at `u_rec_sram1/ce_q`): the stage had moved
-the record wrapper flops, and 60 `u_hist` flops, to leaves far across the
-core, which came 30 to 60 ps late. The SRAM clock pins lay within 6.5 ps of
-the register mean, but the skew at SS rose to 73.3 ps and the latest sink to
-368.7 ps. Route repair ended at +66.3 ps of setup, under the frozen target of
-79 ps, and hold at FF at 6.0 ps on `scan_in[14]`, under the 10 ps margin. The
-ECO was not built on run 15. The clock tree stage and the route repair have
-been changed since, at these causes, and tried on run 15's databases in a
-scratch copy only; the record gives the figures. Release 1.1 stays open:
-the third attempt at the skew, the frozen setup target and hold margin, the
-ECO, `make signoff SIGNOFF_ARGS=--record` from a clean checkout, and the
-release runs.
+The function checks of `.ci/run` passed on `2d57c38`, whose RTL, bench and
+cases are those of now (design, bench 16 of 16, coverage, mutants 28 of 30
+and 18 of 20 caught, in 28 minutes at `THREADS=4` with an empty `HOME`), and
+so did `make check-4k`.
 
-Run 14 built the frozen design from an empty `build/` at `2153491`, with its
-clock tree stage from `80633d5`
-([runs/r14_release_1_1.rst](runs/r14_release_1_1.rst)). The commits after
-`80633d5` change own checks and documents only. Its figures against release
-1.0's are given in the following table.
+Run 16 builds the frozen layout from an empty `build/` at `1adffe7`, with the
+flow of release 1.1 and its clock tree and route repair changes of `b4d45ef`
+([runs/r16_release_1_2.rst](runs/r16_release_1_2.rst)). Placement, the clock
+tree, global routing (no overflow) and detailed routing (one marker) are done.
+The route repair stopped in its routing on a pin without an access point
+(`DRT-1231`); the stage now routes that cell's nets again and retries
+(`f6c8f7a`), and was started again. Open for release 1.2: run 16's
+route repair, route fix and final layout, its sign-off run and own checks,
+the ECO on the new layout and its sign-off, and the release runs with
+`--release`. The item P5 is checked only by a sign-off run of the new layout.
+`runs/signoff.csv` and the committed views are still run 15's (frozen) and
+run 14's (ECO).
+
+### Release 1.1, not signed off
+
+Release 1.1 recovers the area and power that closure spent in release 1.0
+([runs/r13_causes.rst](runs/r13_causes.rst)). Each SRAM wrapper clocks its
+request flops through a gate that opens on `ce` and its output flops through
+a gate that opens in the cycle after a read (`51a1d92`, design review P1 and
+P2), and the record's marker bit is written as a constant (`8b9ee6c`, P3).
+The clock tree stage undoes the builder's latency-balancing buffers, balances
+every branch to the mean arrival target, takes the SRAM clocks beside their
+wrapper's read gate, orders the scan chains again by clock leaf and repairs
+shift paths to a hold margin of their own (`2153491`, `80633d5`), and the
+route repair trims each SRAM clock pin to the register mean on the routed
+wires (`faa97fd`). Its work ended at `baa08b3` without a signed-off layout.
+Run 14 ([runs/r14_release_1_1.rst](runs/r14_release_1_1.rst)) failed the
+register check on the marker bit, and run 15
+([runs/r15_release_1_1.rst](runs/r15_release_1_1.rst)) failed the clock slew
+limit at TT (140.2 ps against 60 ps), after its clock tree stage had moved
+the record wrapper flops to leaves far across the core. Its design changes
+are part of release 1.2, and its missed targets stand in `signoff/pending`.
+Its figures are given in the following table.
 
 | Target of release 1.1 | Limit | Release 1.0 (runs 09, 11) | Run 14, frozen | Run 15, frozen |
 |---|---|---|---|---|
@@ -87,48 +95,6 @@ clock tree stage from `80633d5`
 | Setup at SS, sign-off | 79 ps frozen target | +87.2 ps; +59.8 ps after the kit-update trial | +86.9 ps; +50.0 ps after the trial (`make eco-trial` passes) | +66.3 ps, under the frozen target |
 | Hold at FF, sign-off | 10 ps margin | +16.0 ps (func), 17.3 ps (shift) | +10.6 ps (func, scan_in[12] to its first flop), 12.8 ps (shift) (`make hold-margin` passes) | +6.0 ps (func, scan_in[14]), missed; 13.7 ps (shift) |
 | Static IR drop | 2.5% per rail | VDD 1.64%, VSS 1.59% | VDD 1.92%, VSS 1.54% | VDD 1.98%, VSS 1.54% |
-
-The sign-off run of the frozen layout, `signoff run signoff/scd.toml --record
--j 8` on run 14's build with the views of run 14 committed, ended with
-`SIGNOFF FAIL scd (not signed off): 28 passed; failed: rtl`. Timing in both
-modes at every corner, electrical rules, DRC, LVS, IR drop, the bench on RTL
-and netlists, coverage and mutants (28 of 30 and 18 of 20 caught) passed. The
-register check against the RTL found 4 of 10,329 registers different:
-`u_rec_sram0` to `u_rec_sram3` `wdata_q[32]`, whose data is the record's
-constant marker bit and whose clock is now the request gate. The marker comes
-from a register without reset (`u_fit`'s `record_even_q[32]`) that synthesis
-folds to a constant while the RTL side keeps its free start value. The fix,
-driving the marker as a constant in the RTL, is not made yet, and the item
-stands in `signoff/pending` (`scd:rtl:registers`). The project's own checks on
-the frozen layout that ran passed: the floorplan and scan check, scan shift
-through all 16 chains, the four-state and internal-state checks, the supply
-feed points, the cell report, the hold margin at FF, the power report by mode
-and the kit-update trial. The ECO of release 1.1 was built on run 14's frozen
-layout: all 14,864 `xp33` cells swapped, 28 cells added and 7 resized, setup
-+51.3 ps and hold +12.8 ps on the flow's extraction with the updated rules.
-Its own ECO check passes (0 `xp33` left, 35 cells changed besides the swaps,
-0.05%), and so does its cell report (69,715 cells, 3,436 hold buffers, SLVT
-23.0%). Its clock report at SS fails: mean 309.0 ps, skew 68.3 ps, and the
-latest sink at 352.9 ps, over the specification's 350 ps. Its views are
-committed. Its sign-off run, `signoff run signoff/scd_eco.toml --record -j 8`,
-ended with `SIGNOFF FAIL scd_eco (not signed off): 30 passed; failed: rtl` on
-the same four registers, with setup +51.3 ps at SS, hold +12.8 ps at FF,
-`frozen` passed (logic, pins, pin order and outline kept) and IR drop VDD
-1.92%. Its standard cells take 17.65 mW in func at TT on that run's workload
-activity (`scripts/power_units.tcl`), against the limit of 19.8 mW.
-
-In run 14 the skew missed its target because the SRAM clock pins arrived 5
-to 25 ps ahead of the register mean on extracted wires and the record
-wrapper flops late; run 15 mended the first and made the second worse
-(above). The skew stands in `signoff/pending` (`clock-report`) after two
-attempts, and run 15's clock slew under `scd:clocks:slew*`. Open for release
-1.1: the skew and latest sink (third attempt built into the clock tree stage
-at `b4d45ef`, tried on run 15's placement only), the clock slew, the frozen
-setup target and hold margin after route repair, the ECO on the new frozen
-layout, `make signoff SIGNOFF_ARGS=--record` from a clean checkout, and the
-release runs with `--release`. `runs/signoff.csv` holds run 15's frozen
-figures (`scd`) and run 14's ECO figures (`scd_eco`), and the committed
-views are run 15's (frozen) and run 14's (ECO).
 
 ### Release 1.0.1
 
@@ -194,7 +160,7 @@ internal-state check, the 4K frames against the model, the floorplan and scan
 check, the clock, cell, hold-margin and power reports, the ECO's banned-cell
 and changed-cell check, and the ECO margin trial). `make check-4k` last passed
 on the RTL of `593f784`. `signoff/pending` was empty at release 1.0.1, and
-holds the two open items of release 1.1 now.
+holds the open items of releases 1.1 and 1.2 now.
 
 Open: nothing of the requirements. Two release runs of the frozen design
 for release 1.0 failed the register check against the RTL on the same layout
