@@ -240,7 +240,7 @@ proc route_changed_nets {block} {
         if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
             error $message
         }
-        set inst_name [string map {\\ {}} [join [lrange [split $pin /] 0 end-1] /]]
+        set inst_name [join [lrange [split $pin /] 0 end-1] /]
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} {
             error "DRT-1231 on $pin, whose cell $inst_name is not in the block"
