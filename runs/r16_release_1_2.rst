@@ -86,17 +86,26 @@ stopped::
     [ERROR DRT-1231] Pin u_bridge/hold_rdata\[24\]$_DFFE_PP_/SE does not have access point
     Error: route_repair.tcl, 291 DRT-1231
 
-The flop was not among the cells that the repair changed, and the router's
-pin access had found an access point for every pin when it started. The
+The router's pin access had found an access point for every pin when it
+started (``#stdCellPinNoAp = 0``). Whether the repair had changed the flop
+or a neighbour of it was not checked. The
 route repair now catches the stop, reads the pin from the router's output,
 destroys the wires of every net on that pin's cell and routes again, up to
 four times (f6c8f7a). The stage was started again on the same routed
-database with that change; being deterministic at eight threads, it repeats
-the repair above.
+database with that change. Being deterministic at eight threads, it repeated
+the repair above and stopped at the same pin 38 minutes in. It caught the
+stop and read the pin, but looked the cell up by its name without the
+router's escapes and found none::
+
+    Error: route_repair.tcl, 330 DRT-1231 on u_bridge/hold_rdata\[24\]$_DFFE_PP_/SE, whose cell u_bridge/hold_rdata[24]$_DFFE_PP_ is not in the block
+
+The database names the cell with the escapes, as the router prints it, and
+the lookup now keeps them (0f415bd). A third route repair was started, and
+whether routing the cell's nets again gets past the stop is not known yet.
 
 4. Not run yet
 ==============
 
-At the time of this record the following had not run on run 16: the second
-route repair, the route fix, the final layout and its views, the sign-off
+At the time of this record the following had not run on run 16: a route
+repair to its end, the route fix, the final layout and its views, the sign-off
 run and the project's own checks of the frozen layout, and the ECO on it.

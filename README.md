@@ -50,9 +50,10 @@ Run 16 builds the frozen layout from an empty `build/` at `1adffe7`, with the
 flow of release 1.1 and its clock tree and route repair changes of `b4d45ef`
 ([runs/r16_release_1_2.rst](runs/r16_release_1_2.rst)). Placement, the clock
 tree, global routing (no overflow) and detailed routing (one marker) are done.
-The route repair stopped in its routing on a pin without an access point
-(`DRT-1231`); the stage now routes that cell's nets again and retries
-(`f6c8f7a`), and was started again. Open for release 1.2: run 16's
+The route repair stopped twice in its routing on a pin without an access
+point (`DRT-1231`). The stage now routes that cell's nets again and retries
+(`f6c8f7a`, with the cell's lookup mended at `0f415bd`); whether that gets
+past the stop is not known yet. Open for release 1.2: run 16's
 route repair, route fix and final layout, its sign-off run and own checks,
 the ECO on the new layout and its sign-off, and the release runs with
 `--release`. The item P5 is checked only by a sign-off run of the new layout.
