@@ -167,11 +167,23 @@ $(SCD_BUILD)/7_route.odb: $(SCD_BUILD)/route.sha1
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 # Setup and hold are repaired on extracted parasitics, and new and resized
-# cells are legalized and routed again.
-$(eval $(call content_stamp,route_repair,$(SCD_BUILD)/7_route.odb flow/route_repair.tcl flow/hold_repair.tcl $(STAGE_TCL) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
+# cells are legalized and routed again. The routing runs in sessions of its
+# own: one that stops at DRT-1231 lists the pin's cell and exits with status
+# 3, and the next routes that cell's nets again too (flow/route_changed.tcl).
+$(eval $(call content_stamp,route_repair,$(SCD_BUILD)/7_route.odb flow/route_repair.tcl flow/route_changed.tcl flow/hold_repair.tcl $(STAGE_TCL) $(SDC_FILES) $(SCD_BUILD)/dont_use.txt))
 
 $(SCD_BUILD)/7_repair.odb: $(SCD_BUILD)/route_repair.sha1
 	$(call run_stage,flow/route_repair.tcl,7_repair)
+	@rm -f $(SCD_BUILD)/7_repair_retry.txt
+	@for attempt in 1 2 3 4 5; do \
+	    THREADS=$(THREADS) $(OPENROAD) -no_init -exit flow/route_changed.tcl \
+	        > $(SCD_BUILD)/logs/7_repair_route_$$attempt.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then exit 0; fi; \
+	    if [ $$status -ne 3 ]; then tail -30 $(SCD_BUILD)/logs/7_repair_route_$$attempt.log; exit 1; fi; \
+	    echo "route repair, attempt $$attempt: DRT-1231 at $$(tail -n 1 $(SCD_BUILD)/7_repair_retry.txt)"; \
+	done; \
+	echo "route repair: the router stopped at DRT-1231 in five attempts"; exit 1
 
 # ----------------------------------------------------------------------------
 # Last router markers

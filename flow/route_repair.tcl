@@ -166,20 +166,17 @@ proc slack_lines {report title} {
 slack_lines $report "Before repair (extracted)"
 
 # ----------------------------------------------------------------------------
-# Repair rounds
+# Repair
 # ----------------------------------------------------------------------------
 # Changed nets are estimated from placement until they are routed again, and
 # the placement estimate of a changed net can read well under its routed
-# wire. In run 15 one round took setup at SS from +61.3 to +88.1 ps on that
+# wire. In run 15 the repair took setup at SS from +61.3 to +88.1 ps on that
 # estimate and left +66.3 ps once the changed nets were routed and
-# extracted. A round routes its changes, extracts the whole layout and
-# judges the result there. A second round, in the same session and in a new
-# session on the repaired database alike, stopped in setup repair at
-# RSZ-0074 on u_fit/_06623_, whose global route after the first round's
-# incremental routing reaches one of its three pins (run 15 probes). Until
-# the rounds start from complete global routes, the stage runs one round.
-set repair_rounds      1
-set round_setup_target [expr {$frozen_setup_target + 3}]
+# extracted. A second repair, in the same session and in a new session on
+# the repaired database alike, stopped in setup repair at RSZ-0074 on
+# u_fit/_06623_, whose global route after the first repair's incremental
+# routing reaches one of its three pins (run 15 probes). The stage therefore
+# repairs once.
 set round_hold_target  11
 set hold_mend_cell        HB2xp67_ASAP7_75t_R
 set hold_mend_setup_floor 150
@@ -222,127 +219,51 @@ proc changed_cells_reroute {block before} {
     return $counts
 }
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not changed. The wires of every net on that pin's cell are then
-# destroyed too, and the routing runs again.
-proc route_changed_nets {block} {
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $::build_dir/reports/route_repair_drc.rpt \
-                -verbose    1
-        } message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
-            error $message
-        }
-        set inst_name [join [lrange [split $pin /] 0 end-1] /]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "DRT-1231 on $pin, whose cell $inst_name is not in the block"
-        }
-        puts "Router stopped at $pin without an access point: routing the nets of $inst_name again"
-        global_route -start_incremental
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        global_route -end_incremental \
-            -congestion_report_file $::build_dir/reports/congestion_route_repair.rpt
-    }
-    error "detailed routing stopped at a pin without an access point in four attempts"
-}
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 \
+    -skip_pin_swap -skip_buffer_removal
+repair_hold_by_class $repair_hold_margin $repair_scan_hold_margin -setup_margin $hold_setup_guard \
+    -skip_pin_swap -skip_buffer_removal
+mend_hold_leftovers $round_hold_target $hold_mend_setup_floor $hold_mend_cell hold_mend_r0
 
-set totals [dict create added 0 resized 0 moved 0 removed 0 nets 0]
-define_process_corner -ext_model_index 0 X
-for {set round 0} {$round < $repair_rounds} {incr round} {
-    if {$round > 0} {
-        set before [dict create]
-        foreach inst [$block getInsts] {
-            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-        }
-        global_route -start_incremental
-    }
-    repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 \
-        -skip_pin_swap -skip_buffer_removal
-    repair_hold_by_class $repair_hold_margin $repair_scan_hold_margin -setup_margin $hold_setup_guard \
-        -skip_pin_swap -skip_buffer_removal
-    mend_hold_leftovers $round_hold_target $hold_mend_setup_floor $hold_mend_cell hold_mend_r$round
-
-    # Cells that kept their master stay where they are, so only new and
-    # resized cells are legalized.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # Route the changed nets again
-    set counts [changed_cells_reroute $block $before]
-    puts "round $round: added [dict get $counts added], removed [dict get $counts removed],\
-          resized [dict get $counts resized], moved [dict get $counts moved] cells;\
-          rerouting [dict get $counts nets] nets"
-    dict for {key value} $counts {
-        dict incr totals $key $value
-    }
-    set_routing_layers \
-        -signal $min_routing_layer-$max_routing_layer \
-        -clock  $min_clock_routing_layer-$max_clock_routing_layer
-    global_route -end_incremental \
-        -congestion_report_file $build_dir/reports/congestion_route_repair.rpt
-    route_changed_nets $block
-
-    # The whole layout extracted, the changed nets estimated no longer
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/7_repair.spef
-    estimate_parasitics -placement
-    read_parasitics $build_dir/7_repair.spef
-
-    set setup [sta::worst_slack -max -corner ss]
-    set hold  [sta::worst_slack -min -corner ff]
-    puts $report [format "  round %d: %d added, %d resized, %d nets routed again, %d router violations" \
-                      $round [dict get $counts added] [dict get $counts resized] [dict get $counts nets] \
-                      [drt::detailed_route_num_drvs]]
-    puts $report [format "  round %d: setup WNS at SS %6.1f ps, hold WNS at FF %6.1f ps (extracted)" $round $setup $hold]
-    puts [format "Round %d extracted: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" $round $setup $hold]
-    if {$setup >= $round_setup_target && $hold >= $round_hold_target} {
-        break
+# Cells that kept their master stay where they are, so only new and resized
+# cells are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-write_stage 7_repair.odb
+# The changed nets lose their wires and get new global routes.
+set counts [changed_cells_reroute $block $before]
+puts "Repair: added [dict get $counts added], removed [dict get $counts removed],\
+      resized [dict get $counts resized], moved [dict get $counts moved] cells;\
+      rerouting [dict get $counts nets] nets"
+set_routing_layers \
+    -signal $min_routing_layer-$max_routing_layer \
+    -clock  $min_clock_routing_layer-$max_clock_routing_layer
+global_route -end_incremental \
+    -congestion_report_file $build_dir/reports/congestion_route_repair.rpt
 
 # ----------------------------------------------------------------------------
-# Reports
+# Hand-over to the routing session
 # ----------------------------------------------------------------------------
-puts $report [format "  %-34s %10d" "repair rounds" [expr {min($round + 1, $repair_rounds)}]]
-puts $report [format "  %-34s %10d" "cells added" [dict get $totals added]]
-puts $report [format "  %-34s %10d" "cells removed" [dict get $totals removed]]
-puts $report [format "  %-34s %10d" "cells resized" [dict get $totals resized]]
-puts $report [format "  %-34s %10d" "cells moved" [dict get $totals moved]]
-puts $report [format "  %-34s %10d" "nets routed again" [dict get $totals nets]]
-puts $report [format "  %-34s %10d" "router violations" [drt::detailed_route_num_drvs]]
-slack_lines $report "After repair (extracted)"
+# flow/route_changed.tcl routes the changed nets on their new global routes
+# in a session of its own, extracts the layout and writes 7_repair.odb. In
+# run 16 a second detailed_route in the session whose first one had stopped
+# at DRT-1231 began with 14,682 violations against the first one's 2,348, so
+# each attempt starts from this database in a new session.
+foreach {key label} {added "cells added" removed "cells removed" resized "cells resized"
+                     moved "cells moved" nets "nets routed again"} {
+    puts $report [format "  %-34s %10d" $label [dict get $counts $key]]
+}
 close $report
-
-report_checks -path_delay max -corner ss -fields {cap slew fanout}
-report_checks -path_delay min -corner ff -fields {cap slew fanout}
+write_stage 7_repair_unrouted.odb
