@@ -100,8 +100,34 @@ router's escapes and found none::
     Error: route_repair.tcl, 330 DRT-1231 on u_bridge/hold_rdata\[24\]$_DFFE_PP_/SE, whose cell u_bridge/hold_rdata[24]$_DFFE_PP_ is not in the block
 
 The database names the cell with the escapes, as the router prints it, and
-the lookup now keeps them (0f415bd). A third route repair was started, and
-whether routing the cell's nets again gets past the stop is not known yet.
+the lookup now keeps them (0f415bd). The third route repair ended with the
+session that started it, and was started again on the same routed database.
+It repeated the repair, stopped at the same pin, found
+the cell, destroyed the wires of its five nets and routed again in the same
+session. That second ``detailed_route`` began with 14,682 violations after
+its first pass, against 2,348 in the first one, and was stopped after its
+first optimization pass had started at 21,618. That reads as if the router
+had kept the stopped call's work between the calls of one session; this was
+not looked into further.
+
+The routing of the changed nets now runs in sessions of its own (bbe7ca9).
+``flow/route_repair.tcl`` trims the SRAM clocks, repairs, legalizes, destroys
+the changed nets' wires, routes them globally and writes
+``7_repair_unrouted.odb``. ``flow/route_changed.tcl`` reads it in a new
+session, destroys the wires of every net on each cell listed in
+``7_repair_retry.txt``, routes and extracts. A session that stops at
+DRT-1231 lists the pin's cell and exits with status 3, and make starts the
+next, up to five. The cell and its neighbours within 2 um were the same in
+the routed and the repaired database (probe of both), so the stop comes on a
+cell that the repair did not touch.
+
+The fourth route repair (bbe7ca9, on the same routed database) repeated the
+repair in seven minutes: 94 cells added, 374 resized and 932 nets to route
+again, as before. The first routing session stopped at the same pin after 29
+minutes (2,110 violations at 50% of the first optimization pass). The second
+destroyed the five wires of ``u_bridge/hold_rdata[24]$_DFFE_PP_``, passed
+the point of the stop (2,138 violations at 30% and 1,593 at 60% of the
+first optimization pass) and went on.
 
 4. Not run yet
 ==============
