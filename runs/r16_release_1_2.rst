@@ -127,7 +127,28 @@ again, as before. The first routing session stopped at the same pin after 29
 minutes (2,110 violations at 50% of the first optimization pass). The second
 destroyed the five wires of ``u_bridge/hold_rdata[24]$_DFFE_PP_``, passed
 the point of the stop (2,138 violations at 30% and 1,593 at 60% of the
-first optimization pass) and went on.
+first optimization pass) and stopped 51 minutes in, in the second
+optimization pass, at ``u_res/region[538]$_DFF_P_/SI``, another scan pin of
+a flop. The third session destroyed the wires of both cells' nets and routed
+to the end in 48 minutes: 2,864 violations after the first pass, 101 after
+the first optimization pass, 43 after the second, and one left after 58.
+The route repair's figures on the extracted layout are given in the
+following table.
+
+================================  ===========  ===========
+Route repair (extracted)          Run 15       Run 16
+================================  ===========  ===========
+Setup WNS at SS, before repair    +61.3 ps     +53.7 ps
+Setup WNS at SS, after repair     +66.3 ps     +69.6 ps
+Hold WNS at FF, before repair     -7.4 ps      +4.2 ps
+Hold WNS at FF, after repair      +6.1 ps      +9.7 ps
+Cells added                       50           94
+Router violations left            n/a          1
+================================  ===========  ===========
+
+The setup repair, which reached +75.6 ps on its own estimate, kept +69.6 ps
+once its nets were routed and extracted, 10 ps short of the frozen target of
+79 ps. Hold at FF came to +9.7 ps, 0.3 ps under the margin of 10 ps.
 
 4. Not run yet
 ==============
