@@ -76,6 +76,14 @@ if {$failed} {
     exit 3
 }
 
+# The database is written ahead of extraction, as in flow/route.tcl:
+# extract_parasitics rewrites the wires in its own order (4.10 million wire
+# records of run 16's repaired database became 1.90 million). On run 16's
+# repaired database, written after extraction, the route fix's router
+# printed 177 errors on zero-length segments and 11,145 nets with pins not
+# reached, and stopped on a broken net.
+write_stage 7_repair.odb
+
 # ----------------------------------------------------------------------------
 # Extraction and report
 # ----------------------------------------------------------------------------
@@ -102,8 +110,6 @@ puts $report [format "  %-34s %10.1f ps" "setup TNS at SS" [sta::total_negative_
 puts $report [format "  %-34s %10.1f ps" "hold WNS at FF" [sta::worst_slack -min -corner ff]]
 puts $report [format "  %-34s %10.1f ps" "hold TNS at FF" [sta::total_negative_slack -min -corner ff]]
 close $report
-
-write_stage 7_repair.odb
 
 report_checks -path_delay max -corner ss -fields {cap slew fanout}
 report_checks -path_delay min -corner ff -fields {cap slew fanout}

@@ -150,6 +150,25 @@ The setup repair, which reached +75.6 ps on its own estimate, kept +69.6 ps
 once its nets were routed and extracted, 10 ps short of the frozen target of
 79 ps. Hold at FF came to +9.7 ps, 0.3 ps under the margin of 10 ps.
 
+The route fix then padded the two cells at the remaining marker (M1, nets
+``u_pfe/_06519_`` and ``u_pfe/_06545_``), moved them and routed seven nets
+again, and its router stopped at the end of its first pass on a broken net
+(``checkConnectivity break, net scan_in[7]``), after 177 errors on
+zero-length segments of existing wires and 11,145 nets with pins not reached
+(1,901,461 violations). The routing session had written the repaired
+database after ``extract_parasitics``, and extraction rewrites the wires in
+its own order. Counted with ``odb.dbWireDecoder`` (probe, not committed),
+the routed database held 4,247,124 wire records, the unrouted repaired one
+4,100,103, the repaired one written after extraction 1,931,265, and the
+unrouted one extracted in a session of its own and written again 1,899,467.
+The 169 points of the zero-length errors are wire points of 151 nets in the
+routed database already; the routing sessions of the route repair, which
+read those wires before extraction, printed none. The routing session now
+writes its database ahead of extraction, as ``flow/route.tcl`` and
+``flow/route_fix.tcl`` do, and its third session was run again so, with
+the two listed cells, by hand from the same unrouted database; make's stamp
+of the stage was written for the changed script first.
+
 4. Not run yet
 ==============
 
