@@ -49,16 +49,20 @@ so did `make check-4k`.
 Run 16 builds the frozen layout from an empty `build/` at `1adffe7`, with the
 flow of release 1.1 and its clock tree and route repair changes of `b4d45ef`
 ([runs/r16_release_1_2.rst](runs/r16_release_1_2.rst)). Placement, the clock
-tree, global routing (no overflow) and detailed routing (one marker) are done.
-The route repair stopped twice in its routing on a pin without an access
-point (`DRT-1231`). The stage now routes that cell's nets again and retries
-(`f6c8f7a`, with the cell's lookup mended at `0f415bd`); whether that gets
-past the stop is not known yet. Open for release 1.2: run 16's
-route repair, route fix and final layout, its sign-off run and own checks,
-the ECO on the new layout and its sign-off, and the release runs with
-`--release`. The item P5 is checked only by a sign-off run of the new layout.
-`runs/signoff.csv` and the committed views are still run 15's (frozen) and
-run 14's (ECO).
+tree, global routing (no overflow), detailed routing (one marker) and the
+route repair are done. The route repair routes its changed nets in sessions
+of its own, each starting from the unrouted repaired database, and one that
+stops on a pin without an access point (`DRT-1231`) lists the pin's cell for
+the next (`bbe7ca9`): run 16 stopped at two scan pins and routed in its third
+session, with setup at SS +69.6 ps and hold at FF +9.7 ps on the extracted
+layout. The route fix's router then failed on that database, which the
+routing session had written after extraction, and extraction rewrites the
+wires; the session now writes it first (`299c69c`), and the route fix and
+final stages run again on it. Open for release 1.2: run 16's route fix and
+final layout, its views, its sign-off run and own checks, the ECO on the new
+layout and its sign-off, and the release runs with `--release`. The item P5
+is checked only by a sign-off run of the new layout. `runs/signoff.csv` and
+the committed views are still run 15's (frozen) and run 14's (ECO).
 
 ### Release 1.1, not signed off
 
