@@ -169,9 +169,16 @@ writes its database ahead of extraction, as ``flow/route.tcl`` and
 the two listed cells, by hand from the same unrouted database; make's stamp
 of the stage was written for the changed script first.
 
+That session took 71 minutes against 48 before, on the same routing (2,864
+violations after the first pass, one left), and wrote a repaired database of
+113.7 MB, against 149.6 MB written after extraction. Its extracted figures
+equal the earlier ones: setup at SS +69.6 ps and hold at FF +9.7 ps.
+
 4. Not run yet
 ==============
 
-At the time of this record the following had not run on run 16: a route
-repair to its end, the route fix, the final layout and its views, the sign-off
-run and the project's own checks of the frozen layout, and the ECO on it.
+At the time of this record the route fix had started again on the repaired
+database written ahead of extraction, and was stopped before its end when
+the session closed. The following had not run on run 16: the route fix to its end, the
+final layout and its views, the sign-off run and the project's own checks of
+the frozen layout, and the ECO on it.

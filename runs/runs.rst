@@ -21,7 +21,7 @@ coverage, and tries the new clock tree stage on run 12's placement
 (``r14_release_1_1.rst``), and run 15 builds its frozen design again with the
 RTL and clock changes that run 14 called for (``r15_release_1_1.rst``). Run
 16 builds the frozen design of release 1.2 (``r16_release_1_2.rst``); its
-row gives the extracted figures of detailed routing, before route repair.
+rows give the extracted figures of detailed routing and of the route repair.
 
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
 Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Overflow    DRC        Cells       Area (um2, cells)
@@ -45,4 +45,5 @@ Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Ove
 14    sign-off, ECO             80633d5     +51.3      0          +12.8      0           0          69,715      9,134
 15    sign-off, frozen          faa97fd     +66.3      0          +6.0       0           0          69,794      9,137
 16    detailed route, frozen    1adffe7     +53.7      0          +4.2       0           1          n/a         n/a
+16    route repair, frozen      299c69c     +69.6      0          +9.7       n/a         1          n/a         n/a
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================

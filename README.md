@@ -57,9 +57,10 @@ the next (`bbe7ca9`): run 16 stopped at two scan pins and routed in its third
 session, with setup at SS +69.6 ps and hold at FF +9.7 ps on the extracted
 layout. The route fix's router then failed on that database, which the
 routing session had written after extraction, and extraction rewrites the
-wires; the session now writes it first (`299c69c`), and the route fix and
-final stages run again on it. Open for release 1.2: run 16's route fix and
-final layout, its views, its sign-off run and own checks, the ECO on the new
+wires. The session now writes it first (`299c69c`), and its third session,
+run again so, gave the same figures; the route fix was started again on that
+database and stopped before its end when the session closed. Open for
+release 1.2: run 16's route fix and final layout, its views, its sign-off run and own checks, the ECO on the new
 layout and its sign-off, and the release runs with `--release`. The item P5
 is checked only by a sign-off run of the new layout. `runs/signoff.csv` and
 the committed views are still run 15's (frozen) and run 14's (ECO).
