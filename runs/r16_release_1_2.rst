@@ -178,7 +178,9 @@ equal the earlier ones: setup at SS +69.6 ps and hold at FF +9.7 ps.
 ==============
 
 At the time of this record the route fix had started again on the repaired
-database written ahead of extraction, and was stopped before its end when
-the session closed. The following had not run on run 16: the route fix to its end, the
+database written ahead of extraction. Its router's first pass stood at 30%
+with no violation and no error on zero-length segments or unreached pins
+(the run on the database written after extraction: 735,374 violations at
+30%), and the stage was stopped there when the session closed. The following had not run on run 16: the route fix to its end, the
 final layout and its views, the sign-off run and the project's own checks of
 the frozen layout, and the ECO on it.
