@@ -174,13 +174,28 @@ violations after the first pass, one left), and wrote a repaired database of
 113.7 MB, against 149.6 MB written after extraction. Its extracted figures
 equal the earlier ones: setup at SS +69.6 ps and hold at FF +9.7 ps.
 
-4. Not run yet
-==============
+4. Route fix and final layout
+=============================
 
-At the time of this record the route fix had started again on the repaired
-database written ahead of extraction. Its router's first pass stood at 30%
-with no violation and no error on zero-length segments or unreached pins
-(the run on the database written after extraction: 735,374 violations at
-30%), and the stage was stopped there when the session closed. The following had not run on run 16: the route fix to its end, the
-final layout and its views, the sign-off run and the project's own checks of
-the frozen layout, and the ECO on it.
+The route fix ran again on the repaired database written ahead of
+extraction (make, 06:44 to 07:33). It padded the two cells at the one
+remaining marker, moved them and routed seven nets again. Its router
+printed no error on zero-length segments or unreached pins: five
+violations after the first pass (19 minutes) and none after the first
+optimization pass (37 minutes in all). The route fix's report
+(``reports/7_fix.txt``) gives the following figures on the extracted
+layout.
+
+================================  ===========
+Route fix (extracted)             Run 16
+================================  ===========
+Router markers before             1
+Cells moved                       2
+Nets routed again                 7
+Router violations                 0
+Setup WNS at SS                   +69.6 ps
+Hold WNS at FF                    +9.7 ps
+================================  ===========
+
+The final stage then placed the fillers and checked both power nets as
+connected, and wrote ``6_final.odb``.
