@@ -1,19 +1,19 @@
 name,figure,value
 scd,bench_cycles,284845
 scd,bench_px_per_cycle,4
-scd,cell_area_um2,9136.75
+scd,cell_area_um2,9121.69
 scd,core_area_um2,36970.2
 scd,die_area_um2,38698.4
 scd,excepted_endpoints,1880
 scd,exceptions,10
-scd,hold_slack_ns,0.000633
+scd,hold_slack_ns,0.009718
 scd,max_delays_ns,1
 scd,period_ns,1
-scd,power_mw,60.7713
-scd,setup_slack_ns,0.06633
-scd,synth_cells,65383
+scd,power_mw,60.7115
+scd,setup_slack_ns,0.069595
+scd,synth_cells,65319
 scd,timed_endpoints,45008
-scd,wire_length_um,368290
+scd,wire_length_um,363329
 scd_eco,bench_cycles,284845
 scd_eco,bench_px_per_cycle,4
 scd_eco,cell_area_um2,9134.36
