@@ -199,3 +199,104 @@ Hold WNS at FF                    +9.7 ps
 
 The final stage then placed the fillers and checked both power nets as
 connected, and wrote ``6_final.odb``.
+
+The layout pictures are ``runs/placement.png`` (cells, macros and M9
+straps, drawn by ``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py``) and ``runs/r16_routed.png`` (M3 to M7 of
+``6_final.gds``, drawn by ``scripts/gds_picture.py``).
+
+5. Views and clock probe
+========================
+
+``make gds views`` wrote the GDS and the views, and ``make views-commit``
+copied them to ``views/frozen`` (24ed1af). The LEF abstract is unchanged,
+and the shift SDC times the scan ports at 4.0 ns. Before the sign-off run,
+``make clock-report CLOCK_SKEW_LIMIT=60`` and
+``signoff run signoff/scd.toml --only clocks`` (its own ``--out``) were run
+as probes. The clock check passed its 16 items and failed only on the
+pending row ``scd:clocks:slew*``, under which nothing failed any more, and
+the own clock report met every limit at each corner. Both rows, and the
+row of the 60 ps skew target, left the pending list (65defad). The clock
+report's figures of ``clk`` in func are given in the following table.
+
+==========  ==================  ==================  ==========
+Corner      Mean arrival (ps)   Latest sink (ps)    Skew (ps)
+==========  ==================  ==================  ==========
+Target, SS  310 +/- 10          at most 350         at most 60
+SS          308.5               327.9               51.9
+TT          230.3               243.8               37.8
+FF          186.4               200.3               33.4
+==========  ==================  ==================  ==========
+
+Against run 15 (73.3 ps of skew and a latest sink of 368.7 ps at SS), the
+record wrapper flops, now on their SRAM's clock net, and the moves bounded
+to leaves within 30 um took the late sinks out. The latest sink at SS is a
+register of ``u_regs``; the SRAM clock pins lie between 302.9 and 318.7 ps.
+
+6. Frozen sign-off and own checks
+=================================
+
+``make signoff-frozen SIGNOFF_ARGS=--record THREADS=8`` ran at 65defad,
+beside the ECO's build. Its sign-off run passed:
+``SIGNOFF PASS scd: 29 passed; not applicable: frozen, antenna, levels,
+faults, record``, in 3,774 s for its longest check (``rtl``, 12 of 32,388
+compare points on random cycles). It wrote 15 figures to
+``runs/signoff.csv``. The timing check, with the scan ports at 4.0 ns in
+shift, passed every corner. The sign-off figures are given in the
+following table.
+
+===================================  ==============  ==============
+Figure                               Limit           Run 16, frozen
+===================================  ==============  ==============
+Setup WNS, func, SS                  0 ps            +69.6 ps
+Setup WNS, shift, SS                 0 ps            +241.8 ps
+Hold WNS, func and shift, FF         0 ps            +9.7 ps
+Hold WNS, SS and TT                  0 ps            +18.4, +15.1 ps
+Placed standard cells                --              69,670
+Cell area                            --              9,121.7 um2
+Utilisation of the core              --              56.3%
+Wire length                          --              363,329 um
+Router and DRC violations            0               0
+Static IR drop, worst rail           2.5%            2.08% (14.6 mV)
+Power, func, TT (with macro core)    40 to 70 mW     60.7 mW
+Clock skew at SS (sign-off)          80 ps           51.9 ps
+===================================  ==============  ==============
+
+The mutant check passed (28 of 30 and 18 of 20 control mutants caught). Its
+four survivors are the fit engine's inverted offset pass sign and the
+detector's inverted divider count bit, as before, and two that hold a clock
+gate open: ``~we_q`` stuck at 1 in ``u_acc_sram1``'s read gate enable and
+``frame_abort`` stuck at 1 in ``u_det``'s gate enable. ``make
+check-internal`` was run on a copy of the RTL with each of the two new
+ones and failed on both (31,800 errors on the read gate enables, and the
+detector gate open for 66,735 idle cycles in a row).
+
+The own checks that followed passed, except two. The results are given in
+the following table.
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+``bump-check``             pass
+``check-scan``             pass, all 16 chains of the final netlist
+``check-xprop``            pass
+``check-internal``         pass
+``cell-report``            pass: 69,670 cells, SLVT 23.0%, LVT 23.9%
+``clock-report`` (60 ps)   pass at SS, TT and FF (table above)
+``floorplan-check``        pass
+``hold-margin``            fail: func 9.7 ps at FF on ``me_valid`` to
+                           ``u_me/sof_pushed_q``, one endpoint under 10 ps;
+                           shift 12.5 ps
+``power-report``           pass: func 45.50 mW at TT and 43.27 mW at SS
+                           (cells and SRAM Liberty power)
+``breakdown``              pass: 3,499 hold buffers (451 on the scan chains),
+                           standard cells 17.29 mW at TT
+``eco-trial``              fail: +69.6 ps against the frozen target of 79 ps;
+                           +37.3 ps after the trial update, worst loss
+                           51.9 ps at ``u_fit/u_magnitude_q[29]``
+=========================  ==================================================
+
+Both misses stand in ``signoff/pending`` with their figures. The hold miss
+is 0.3 ps on one input path; a scripted ECO of the frozen layout for it
+would have called for a new sign-off of the frozen design and a new ECO
+build on it, which did not fit the session.
