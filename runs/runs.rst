@@ -6,22 +6,22 @@ Each run that decided something has a record in this folder. Figures are at SS
 for setup and FF for hold, from the flow's own timing with ideal clocks unless
 the stage says otherwise. From run 06 on, slack comes from the sign-off command
 on extracted parasitics and DRC is the router's count. Overflow and DRC apply
-from global routing on. ``signoff.csv`` holds the sign-off figures of the run 09
-layout, written by ``make signoff SIGNOFF_ARGS=--record`` on it. Run 09 is the
+from global routing on. ``signoff.csv`` holds the sign-off figures of run 16, frozen
+and ECO, each written by a sign-off run with ``--record``. Run 09 is the
 first to pass every sign-off check. Run 10 is the late kit update by ECO on the
 run 09 database; its figures are the router's on the updated extraction, and
 its sign-off failed the slew limit (``r10_kit_update_eco.rst``). Run 11 is the
 ECO with design repair ahead of timing repair, and its figures are the
-sign-off command's (``r11_eco_design_repair.rst``); ``signoff.csv`` holds them
-under ``scd_eco``. Run 12 rebuilt both designs from an empty ``build/`` and
+sign-off command's (``r11_eco_design_repair.rst``). Run 12 rebuilt both designs from an empty ``build/`` and
 repeated the figures of runs 09 and 11 (``r12_rebuild_from_empty.rst``).
 Record 13 takes release 1.0.1 apart by hold-buffer class, power and clock-gate
 coverage, and tries the new clock tree stage on run 12's placement
 (``r13_causes.rst``). Run 14 builds the design of release 1.1, frozen and ECO
 (``r14_release_1_1.rst``), and run 15 builds its frozen design again with the
 RTL and clock changes that run 14 called for (``r15_release_1_1.rst``). Run
-16 builds the frozen design of release 1.2 (``r16_release_1_2.rst``); its
-rows give the extracted figures of detailed routing and of the route repair.
+16 builds the design of release 1.2, frozen and ECO (``r16_release_1_2.rst``);
+its first two rows give the extracted figures of detailed routing and of the
+route repair, and its sign-off rows the sign-off command's.
 
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
 Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Overflow    DRC        Cells       Area (um2, cells)
@@ -46,4 +46,5 @@ Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Ove
 15    sign-off, frozen          faa97fd     +66.3      0          +6.0       0           0          69,794      9,137
 16    detailed route, frozen    1adffe7     +53.7      0          +4.2       0           1          n/a         n/a
 16    route repair, frozen      299c69c     +69.6      0          +9.7       n/a         1          n/a         n/a
+16    sign-off, frozen          65defad     +69.6      0          +9.7       0           0          69,670      9,122
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
