@@ -59,5 +59,5 @@ The findings are listed in the following table.
    "P1", "A mutant that holds a wrapper's read gate open (``read_q`` stuck at 1, or the gate's enable tied high) loads ``rdata_q`` with an unchanged ``rd_out`` and changes no block output, so no testbench run fails. The sign-off mutant check cannot prove it equal, because its proof cuts out the macros.", "low", "The internal-state bench checks in every wrapper that the read gate opens exactly in the cycle after ``ce_q`` AND NOT ``we_q`` and the request gate exactly with ``ce``.", "``make check-internal``, seen to fail on copies of the RTL with each such mutant", "Passed. The check passes on the RTL and failed on copies with ``read_q`` stuck at 1, the read gate's enable tied high, the request gate's enable tied high, ``read_q``'s ``ce_q`` term stuck at 1, and the sign-off draw's survivor 15 (``~we_q`` stuck at 1 in ``u_acc_sram1``)."
    "P2", "The specification listed only the unit clock gates and said that every gate enable is ORed with its unit's ``rst_q``. The wrapper gates have no reset term.", "low", "The clock gating section lists the wrapper gates and says why they need no reset term (no flop behind them has a reset). The cell counts are written again from the final layout.", "Specification, cell report of the final layout", "Passed. The clock gating section lists the wrapper gates, and the size tables give run 14's cell report (43 clock gates)."
    "P3", "The record's marker bit (bit 32, a constant 1) is stored in ``u_fit``'s ``record_even_q``, a register without reset. Synthesis folds it to a constant, while the RTL keeps a free start value; behind the wrapper's request gate the record wrappers' ``wdata_q[32]`` then differ between RTL and netlist from a random start, and the register check fails on 4 of 10,329 registers (run 14, frozen layout and ECO).", "low", "``record_even_q`` holds only the 63 variable bits, and the marker is put back as a constant when the word is written. The written word is unchanged.", "Testbench runs on the RTL, register check of the sign-off run", "Passed. The sign-off bench passed on the RTL, and run 15's frozen sign-off run passed the register check on every register (its ECO is not built yet)."
-   "P4", "A frame accepted and aborted on its own ``px_sof`` beat (``px_sof`` with ``px_sol``, ``px_eol`` and ``px_eof`` on one beat, without ``px_sol``, or with ``px_eol``) brings ``frame_start`` and ``frame_abort`` to ``scd_det`` in one cycle. The start was taken first and set ``live``, no result of the frame ever came, and STATUS.busy stayed 1 until a core reset, so every later ``px_sof`` was dropped.", "high", "The abort wins over the start in ``scd_det``'s frame tracking, as it already did in ``scd_hist`` and the match-error mark.", "test=malformed (``sof_abort.scn``: each of the three beats after an idle block, STATUS read at 74 cycles after the beat, the next frame at 74 cycles, packets and counters), seen to fail on the RTL before the fix at 32 and 64 bins", "Passed. The run passes on the RTL, and failed on the RTL before the fix with STATUS busy 74 cycles after the aborting beat."
-   "P5", "The constraints and the sign-off port entry timed the scan ports at 500 ps in shift, a weaker check than the 4.0 ns that the interface gives the tester.", "low", "In shift the scan ports take 4.0 ns input and output delays on their chain's clock, in the constraints and the sign-off port entry. Func keeps 500 ps.", "Sign-off timing in mode shift", "Open until the sign-off run of the new layout."
+   "P4", "A frame accepted and aborted on its own ``px_sof`` beat (``px_sof`` with ``px_sol``, ``px_eol`` and ``px_eof`` on one beat, without ``px_sol``, or with ``px_eol``) brings ``frame_start`` and ``frame_abort`` to ``scd_det`` in one cycle. The start was taken first and set ``live``, no result of the frame ever came, and STATUS.busy stayed 1 until a core reset, so every later ``px_sof`` was dropped.", "high", "The abort wins over the start in ``scd_det``'s frame tracking, as it already did in ``scd_hist`` and the match-error mark.", "test=malformed (``sof_abort.scn``: each of the three beats after an idle block, STATUS read at 74 cycles after the beat, the next frame at 74 cycles, packets and counters), seen to fail on the RTL before the fix at 32 and 64 bins", "Passed. The run passes on the RTL and on run 16's final netlist (sign-off ``gatesim``), and failed on the RTL before the fix with STATUS busy 74 cycles after the aborting beat."
+   "P5", "The constraints and the sign-off port entry timed the scan ports at 500 ps in shift, a weaker check than the 4.0 ns that the interface gives the tester.", "low", "In shift the scan ports take 4.0 ns input and output delays on their chain's clock, in the constraints and the sign-off port entry. Func keeps 500 ps.", "Sign-off timing in mode shift", "Passed. The sign-off timing of run 16's frozen layout passed at every corner in mode shift with the 4.0 ns delays (+241.8 ps setup at SS)."

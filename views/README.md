@@ -11,14 +11,14 @@ the derates of library cells in no fixed order.
 | Folder | Design | Database |
 |---|---|---|
 | `frozen/` | frozen design | `build/scd/6_final.odb` |
-| `eco/` | kit-update ECO, the design handed off in releases 1.0 and 1.0.1 | `build/scd/eco_final.odb` |
+| `eco/` | kit-update ECO, the design handed off | `build/scd/eco_final.odb` |
 
 Each folder holds `scd.lef`, `scd_SS.lib`, `scd_TT.lib`, `scd_FF.lib`,
 `scd_func.sdc` and `scd_shift.sdc`. The sign-off configurations compare them
 with the rebuilt views. The netlist, GDS and SPEF are rebuilt by make and are
 listed with their sizes and digests in the release note.
 
-While release 1.1 is built, the views here are those of its latest builds:
-`frozen/` from run 15 (`faa97fd`) and `eco/` from run 14 (`80633d5`, the ECO
-of run 14's frozen layout). The views of release 1.0.1 are those at its
+The views here are those of run 16, the design of release 1.2: `frozen/`
+written at `24ed1af` and `eco/` at `152f254`, each compared with the rebuilt
+views by its sign-off run. The views of release 1.0.1 are those at its
 commit, `51755cc`.
