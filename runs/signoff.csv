@@ -16,16 +16,16 @@ scd,timed_endpoints,45008
 scd,wire_length_um,363329
 scd_eco,bench_cycles,284845
 scd_eco,bench_px_per_cycle,4
-scd_eco,cell_area_um2,9134.36
+scd_eco,cell_area_um2,9126.09
 scd_eco,core_area_um2,36970.2
 scd_eco,die_area_um2,38698.4
 scd_eco,excepted_endpoints,1880
 scd_eco,exceptions,10
-scd_eco,hold_slack_ns,0.012759
+scd_eco,hold_slack_ns,0.012423
 scd_eco,max_delays_ns,1
 scd_eco,period_ns,1
-scd_eco,power_mw,61.0753
-scd_eco,setup_slack_ns,0.051293
-scd_eco,synth_cells,65474
+scd_eco,power_mw,61.0715
+scd_eco,setup_slack_ns,0.031089
+scd_eco,synth_cells,65319
 scd_eco,timed_endpoints,45008
-scd_eco,wire_length_um,367071
+scd_eco,wire_length_um,363455
