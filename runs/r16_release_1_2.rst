@@ -300,3 +300,32 @@ Both misses stand in ``signoff/pending`` with their figures. The hold miss
 is 0.3 ps on one input path; a scripted ECO of the frozen layout for it
 would have called for a new sign-off of the frozen design and a new ECO
 build on it, which did not fit the session.
+
+The release run ``signoff run signoff/scd.toml --release -j 7`` at a93cd5b
+passed: ``SIGNOFF PASS scd: 30 passed``, with ``record`` comparing 17
+figures with ``runs/signoff.csv``.
+
+7. ECO and its sign-off
+=======================
+
+``make eco-build THREADS=8`` built the kit-update ECO on the frozen layout
+after the digest check against ``flow/frozen_start.txt`` (e4cb4c7): 14,657
+``xp33`` cells swapped, 37 cells added and 1 resized (0.05% besides the
+swaps), every signal net routed again with no router violation.
+``make eco SIGNOFF_ARGS=--record THREADS=8`` at 152f254 ended with
+``SIGNOFF FAIL scd_eco: 30 passed; failed: electrical``: the slew at SS is
+340.1 ps at ``u_hist_sram1/_167_/A`` and 325.2 ps at
+``u_hist_sram1/rdata[35]$_DFF_P_/SI`` against 320 ps (3 pins of the net
+``u_hist_sram1/_025_``, driven by the SDFHx1 scan flop
+``u_hist_sram1/rdata[36]`` to the next flop beside it and to an inverter
+72 um east), in both modes; TT and FF pass. Its other figures: setup +31.1 ps
+(func) and +214.5 ps (shift) at SS, hold +12.4 ps at FF, 69,707 cells,
+IR drop VDD 2.10% and VSS 1.59%, power 61.1 mW, and the register check
+passed (P3). The ECO's own checks all passed: banned and changed cells,
+cell report (SLVT 23.0%), clock report at 60 ps (SS: mean 315.2 ps, latest
+sink 334.5 ps, skew 52.3 ps), scan shift through all 16 chains, power
+(func 45.85 mW at TT) and breakdown (standard cells 17.65 mW, limit
+19.8 mW). The slew miss stands in ``signoff/pending``; with it,
+``signoff run signoff/scd_eco.toml --only electrical`` gave ``open:
+electrical``. No fix of the routed ECO was built, and no release run of the
+ECO was made.
