@@ -47,4 +47,5 @@ Run   Stage reached             Commit      WNS (ps)   TNS (ps)   Hold (ps)  Ove
 16    detailed route, frozen    1adffe7     +53.7      0          +4.2       0           1          n/a         n/a
 16    route repair, frozen      299c69c     +69.6      0          +9.7       n/a         1          n/a         n/a
 16    sign-off, frozen          65defad     +69.6      0          +9.7       0           0          69,670      9,122
+16    sign-off, ECO             152f254     +31.1      0          +12.4      0           0          69,707      9,126
 ====  ========================  ==========  =========  =========  =========  ==========  =========  ==========  ==========================
